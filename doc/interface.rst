@@ -1,0 +1,390 @@
+Mosbach-MRE interface
+=====================
+
+This document gives what is seen at the ports and registers of ``mre_top`` and of
+its hardened partition ``mre_slice``. It is written so that a testbench can be
+built from it alone. Sizes are for ``LANES = 2``, which the package ``mre_pkg``
+fixes for both levels.
+
+Formats
+-------
+
+Descriptor (``fab_desc``, 96 bits):
+
+========== ======= ==================================================
+Bits       Field   Meaning
+========== ======= ==================================================
+95:56      handle  packet handle, copied into every copy
+55:24      hash    flow hash
+23:16      source  source card port, copied into every copy
+15:0       group   multicast group, 0 to 1,023 are valid
+========== ======= ==================================================
+
+A descriptor whose group is 1,024 or more is accepted, dropped at the intake and
+counted in ``DROP_COUNT``. It takes no credit.
+
+Copy (``cpy_data`` of one lane, 52 bits): ``{handle[39:0], source[7:0], port[3:0]}``,
+where ``port`` is the egress port within the slice's pipe. A card port number is
+``{slice[2:0], port[3:0]}`` (7 bits).
+
+Group-table entry (32 bits): bits 10:0 hold the start entry (list index 0 to
+2,047), bits 18:11 the entry count (0 to 255), bits 31:19 must be zero. A count
+of 0 gives no copy. A list longer than the rest of the list memory wraps from
+entry 2,047 to entry 0. A group-table row holds groups ``2r`` (bits 31:0) and
+``2r+1`` (bits 63:32), so the table has 512 rows.
+
+List entry (32 bits), four to a row (entry ``4r+k`` in bits ``32k+31:32k``):
+
+=========== =========================================================
+Bits 31:30  Meaning
+=========== =========================================================
+0           empty entry: gives no copy, but takes its issue slot
+1           port entry: bits 6:0 are a card port
+2           LAG entry: bits 7:0 are a LAG number
+3           reserved, gives no copy
+=========== =========================================================
+
+Bits 29:8 (29:7 for a port entry) are ignored.
+
+LAG-member row (128 bits, one row a LAG): member ``m`` (0 to 15) is bits
+``8m+7:8m``, ``{live, card_port[6:0]}``.
+
+DF row (128 bits, one row a LAG): bits 63:0 are the primary mask and bits
+127:64 the fallback mask. Bit ``b`` of a mask is the designated-forwarder bit of
+bucket ``b``.
+
+Copy rules
+----------
+
+For every descriptor, every slice takes the group entry of the descriptor's
+group from its own group table and walks ``count`` list entries from ``start``.
+For each entry:
+
+* A port entry gives a copy in slice ``s`` when ``card_port[6:4] = s``. The
+  copy's ``port`` is ``card_port[3:0]``.
+* A LAG entry with LAG number ``L`` is resolved in a copy lane:
+
+  1. The bucket is ``hash[5:0]``. The DF bit is bit ``bucket`` of the fallback
+     mask when bit ``L`` of the slice's remote-down vector is set, else of the
+     primary mask.
+  2. ``live`` is the number of members with the live bit set (0 to 16).
+  3. The scaled index is ``(hash[31:16] * live) >> 16``, which lies in
+     ``0 .. live-1``.
+  4. The chosen member is the live member of that rank, counting live members
+     from member 0 upwards.
+  5. The slice emits a copy when the DF bit is 1, ``live`` is not 0 and the
+     chosen member's ``card_port[6:4]`` equals the slice number. The copy's
+     ``port`` is ``card_port[3:0]``.
+
+* An empty or reserved entry gives nothing.
+
+Slice control ``enable`` at 0 makes the slice drop every descriptor (no copy).
+Slice control ``discard`` at 1 drops copies as described under flow control.
+
+Entries of one descriptor are issued in list order, ``LANES`` at a time. The
+entries issued in one cycle form an issue group, and entry ``i`` of the walk
+(counting from 0) goes to lane ``i mod LANES``. A copy is sent on the lane of
+its entry, so the lane of a copy is known from the model. All copies of an issue
+group transfer before any copy of a later issue group in the same slice. Copies
+of one slice therefore leave in list order, descriptor after descriptor. Slices
+are independent of each other.
+
+Ports of ``mre_top``
+--------------------
+
+=============== ===== ======= ========= ===================================
+Port            Dir   Width   Clock     Use
+=============== ===== ======= ========= ===================================
+``clk``         in    1                 core clock, 1.0 GHz
+``rst_n``       in    1       async     core reset, active low
+``fab_valid``   in    1       clk       descriptor valid
+``fab_desc``    in    96      clk       descriptor
+``fab_ready``   out   1       clk       intake can accept
+``lnk_valid``   in    1       clk       link-state update valid
+``lnk_lag``     in    8       clk       LAG of the update
+``lnk_down``    in    1       clk       1: remote members down, 0: up
+``cpy_valid``   out   16      clk       copy valid, index ``s*LANES+l``
+``cpy_data``    out   832     clk       copies, 52 bits an index
+``cpy_ready``   in    16      clk       egress can accept
+``reg_clk``     in    1                 register clock, 100 MHz
+``reg_rst_n``   in    1       async     register-port reset, active low
+``reg_req``     in    1       reg_clk   request
+``reg_wr``      in    1       reg_clk   1: write, 0: read
+``reg_addr``    in    16      reg_clk   word address
+``reg_wdata``   in    32      reg_clk   write data
+``reg_ack``     out   1       reg_clk   acknowledge
+``reg_rdata``   out   32      reg_clk   read data, valid while ``reg_ack`` is 1
+``scan_en``     in    1                 scan shift enable
+``test_mode``   in    1                 test mode
+``scan_in``     in    18                scan chain inputs
+``scan_out``    out   18                scan chain outputs
+=============== ===== ======= ========= ===================================
+
+Both valid/ready interfaces transfer at a rising edge of ``clk`` where valid and
+ready are both 1. ``fab_ready`` does not depend on ``fab_valid`` or
+``fab_desc``. ``cpy_valid`` of a lane, once 1, stays 1 with ``cpy_data``
+unchanged until the copy transfers. The only exception is the core reset, which
+clears ``cpy_valid``. ``cpy_valid`` never depends on ``cpy_ready``.
+
+A link-state update is taken at every rising edge of ``clk`` with ``lnk_valid``
+at 1 while the core is out of reset. It sets (``lnk_down`` = 1) or clears bit
+``lnk_lag`` of the remote-down vector in every slice, in the same cycle in all
+slices.
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at
+1, the core and register-port resets come straight from their pins, so that a
+tester controls them. ``scan_en`` is the shift enable of every chain and the
+test enable of every clock gate. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``: chain 0 holds the top's ``clk`` flops, chain 1 its
+``reg_clk`` flops, and chains ``2+2s`` and ``3+2s`` those of slice ``s``.
+In the RTL, before scan insertion, ``scan_out`` is 0.
+
+Throughput
+----------
+
+The intake accepts one descriptor every cycle while every slice has a credit.
+Each slice issues up to ``LANES`` entries of one descriptor a cycle, so a
+descriptor with ``n`` entries in a slice holds that slice's issue stage for
+``max(1, ceil(n / LANES))`` cycles. With no more entries of a group in a slice
+than it has lanes, and every ``cpy_ready`` at 1, the block takes one descriptor
+a cycle indefinitely. A group with four LAG entries in every slice is taken
+every second cycle with two lanes (500 descriptors in 1,000 cycles). Each lane
+sends one copy a cycle while its ``cpy_ready`` is 1 and it has copies.
+
+Latency
+-------
+
+Latency is counted from the rising edge at which a descriptor transfers at the
+fabric port (edge 0) to the edge at which its copy transfers at a copy port with
+``cpy_ready`` at 1. Into an idle block with ``cpy_ready`` held at 1, the copies
+of a descriptor's first issue group in a slice transfer at edge 11 and those of
+the second issue group at edge 12. A group of up to four entries in a slice that
+lies in one list row therefore gives every copy within 12 cycles. Entries beyond
+the fourth, and lists that cross a row, take one more cycle for each further
+issue group or row.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester sets
+``reg_wr``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds
+them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is
+done, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls.
+It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. A new request may
+rise once ``reg_ack`` is 0. Every access is acknowledged, including one to an
+unused address (which reads 0 and ignores writes). An access normally takes
+about 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+
+No access waits on a credit. A table command is acknowledged as soon as it is
+taken, and its progress is read in ``TBL_STATUS``. A slice whose egress has
+stopped can therefore always be reached.
+
+Address map (word addresses):
+
+=================== ==============================================
+Address             Block
+=================== ==============================================
+``0x0000-0x00FF``   top registers
+``0x1s00-0x1sFF``   registers of slice ``s`` (``s`` = 0 to 7)
+``0x1800-0x18FF``   all slices: a write goes to every slice, a
+                    read returns slice 0's register
+=================== ==============================================
+
+Top registers:
+
+======== =============== ===== =============================================
+Address  Name            Acc   Contents
+======== =============== ===== =============================================
+0x0000   ``ID``          R     ``0x4D524531``
+0x0001   ``STATUS``      R     bit 0: core out of reset and group tables
+                               cleared
+0x0002   ``DESC_COUNT``  R     descriptors accepted, modulo 2^32
+0x0003   ``DROP_COUNT``  R     descriptors dropped for their group number
+0x0010   ``TBL_DATA0``   RW    staged word 0 (row bits 31:0)
+0x0011   ``TBL_DATA1``   RW    staged word 1 (row bits 63:32)
+0x0012   ``TBL_DATA2``   RW    staged word 2 (row bits 95:64)
+0x0013   ``TBL_DATA3``   RW    staged word 3 (row bits 127:96)
+0x0014   ``TBL_CMD``     RW    table command, below
+0x0015   ``TBL_STATUS``  RW    command status, below
+======== =============== ===== =============================================
+
+Counters reset to 0 with the core and wrap.
+
+``TBL_CMD`` fields:
+
+======== ============ ==========================================================
+Bits     Field        Meaning
+======== ============ ==========================================================
+0        ``read``     1: read a row into the staging words, 0: write the staged
+                      row
+2:1      ``table``    0 group table, 1 list, 2 LAG-member table, 3 DF table
+11:3     ``row``      row (0 to 511 for group table and list, 0 to 255 for
+                      the lane tables, where bit 11 is ignored)
+19:12    ``slices``   write: the slices whose group table or list is written
+                      (lane tables are written in every slice and lane
+                      whatever this holds)
+22:20    ``slice``    read: the slice that is read
+24:23    ``lane``     read of a lane table: the lane that is read
+======== ============ ==========================================================
+
+Reading ``TBL_CMD`` returns the last command taken.
+
+``TBL_STATUS`` bits (a write of any value clears bits 2 to 4):
+
+====== ================ ==========================================================
+Bit    Name             Meaning
+====== ================ ==========================================================
+0      ``busy``         a command is in progress
+1      ``done``         the last command taken has completed
+2      ``refused``      a command or a staging write came while ``busy``
+3      ``incomplete``   a write command came with a staged word missing
+4      ``lost``         a command was cleared by a core reset
+11:8   ``staged``       one flag a staging word, set by a write to ``TBL_DATAn``
+====== ================ ==========================================================
+
+Staging words are held in every slice. A write to ``TBL_DATAn`` goes to all
+slices and sets ``staged[n]``. A core reset clears the staging flags. A table
+read clears all four flags and loads the read row into the staging words of
+the slice that was read, where ``TBL_DATAn`` reads return them. While ``busy``
+is 1, reads of ``TBL_DATAn`` are allowed and writes are refused.
+
+A write command needs ``staged[1:0]`` for the group table and ``staged[3:0]``
+for the other tables. A write command with a needed flag at 0 leaves every
+table unchanged, sets ``incomplete`` and is acknowledged. A command written
+while ``busy`` is 1 is refused and leaves ``TBL_CMD`` unchanged. Otherwise the
+command sets ``busy``, clears ``done`` and enters the descriptor stream as a
+token behind the descriptors accepted before it. From the cycle the command is
+taken until its token has entered the spine, ``fab_ready`` is 0. The token takes one queue entry
+and one credit in every slice, like a descriptor. Each slice applies it when it
+passes that table's read stage. A write is applied to every slice it names,
+and to every lane for the lane tables. ``busy`` falls and ``done`` rises once
+every slice has applied the token.
+
+Ordering of table writes and lookups: every descriptor accepted before the
+command sees the old row in every slice, and every descriptor accepted after
+the write command has been acknowledged sees the new row, in all four tables.
+A descriptor accepted while the command is being taken may see either (the
+order is free).
+
+Slice registers (at ``0x1s00`` plus the offset):
+
+======== =================== ===== =============================================
+Offset   Name                Acc   Contents
+======== =================== ===== =============================================
+0x00     ``CTRL``            RW    bit 0 ``enable`` (reset 0), bit 1
+                                   ``discard`` (reset 0), bit 2 reserved for
+                                   source-member pruning (reads 0), other bits
+                                   read 0
+0x01     ``SLICE_STATUS``    R     bit 0: group-table clear finished, bit 1:
+                                   input queue empty, bit 2: no copy held,
+                                   bits 7:4 input-queue occupancy
+0x02     ``COPY_COUNT``      R     copies transferred, modulo 2^32
+0x03     ``DISCARD_COUNT``   R     copies dropped by ``discard``
+0x04     ``DESC_COUNT``      R     descriptors and tokens taken by the walker
+0x08-0F  ``RDOWN0-7``        RW    remote-down vector, LAGs ``32w`` to
+                                   ``32w+31`` in ``RDOWNw``
+0x10-13  ``STAGE0-3``        RW    staging words, reached only through
+                                   ``TBL_DATAn``
+======== =================== ===== =============================================
+
+Software accesses to slice offsets ``0x10`` to ``0x1F`` read 0 and are ignored,
+because only the table command logic of the top may change the staging words.
+Control accesses are not ordered against the descriptor stream: a change of
+``enable`` or ``discard`` acts on the descriptors and copies that the slice
+handles from about two cycles after the write reaches it.
+
+Remote-down vector
+------------------
+
+The vector has one bit for each LAG in every slice. It is all 0 (all up) after a
+core reset, and updates that arrive during a core reset are lost. Each LAG also
+has an ``updated`` flag, cleared by the core reset and set by a link-state
+update of that LAG. A software write of ``RDOWNw`` writes only the bits of LAGs
+whose ``updated`` flag is 0, so that a restore after a reset never undoes a
+newer link-state update. A link-state update and a software write of the same
+LAG in the same cycle leave the update's value. Software restores the vector
+after a core reset by writing ``RDOWN0-7`` through the all-slices window.
+
+Flow control and discard
+------------------------
+
+The intake holds one credit counter for each slice, set to the slice's input
+queue depth of 8. A descriptor or token is sent only when every counter is above
+0, and takes one credit from each. A slice returns a credit when its walker takes
+the entry from its queue. After a core reset the counters are 0; each slice
+returns its 8 credits once its group-table clear has finished.
+
+With ``discard`` at 1, a copy already offered on a lane (``cpy_valid`` at 1)
+stays offered until it transfers, and every copy behind it is dropped and
+counted, so the slice's queue drains whatever ``cpy_ready`` holds. Setting
+``discard`` back to 0 resumes normal sending with the next copy that has not
+been dropped.
+
+Resets
+------
+
+Both resets are asynchronous at their pins and act on their own domain.
+
+The core reset ``rst_n``:
+
+* asserts inside the core at the third rising edge of ``clk`` after ``rst_n``
+  falls, and ends 2 to 3 edges after it rises, in every slice in the same cycle;
+* sets ``fab_ready`` to 0 at the same edge, and ``cpy_valid`` to 0, and
+  loses every descriptor, token and copy in the block (a descriptor accepted
+  in the two cycles before the core reset asserts is lost);
+* clears the group tables (256 cycles after it ends, during which
+  ``fab_ready`` stays 0), the remote-down vector, the ``updated`` flags, the
+  counters, ``CTRL``, the staging flags and a table command in progress (which
+  sets ``lost``). The list, LAG-member and DF tables keep their contents;
+* leaves the register port running. A request that is not yet acknowledged
+  when the core reset asserts, or that arrives during it, waits and is
+  performed after the core reset ends. A write may therefore take effect twice,
+  which leaves every register as one write would.
+
+The register-port reset ``reg_rst_n`` clears the register side: ``reg_ack``
+and ``reg_rdata`` fall to 0, and ``reg_req`` is ignored until the reset ends.
+A request abandoned by it may or may not have taken effect in the core (the
+outcome is free), and its answer is dropped. Traffic and the core are not
+affected.
+
+A reset must be held low for at least 30 ns (three ``reg_clk`` periods), so that
+both clocks see it and the other domain learns of it through its synchronizer.
+The first request may rise at the first ``reg_clk`` edge after ``reg_rst_n``
+rises. ``fab_ready`` rises by itself once the core is ready.
+
+Ports of ``mre_slice``
+----------------------
+
+The slice is placed eight times. Its ports, all on ``clk``:
+
+================ ===== ======= ===================================================
+Port             Dir   Width   Use
+================ ===== ======= ===================================================
+``clk``          in    1       core clock
+``rst``          in    1       synchronous core reset, active high
+``slice_id``     in    3       slice number, tied at the top
+``spn_valid``    in    1       spine entry valid
+``spn_token``    in    1       1: table token, 0: descriptor
+``spn_data``     in    96      descriptor, or token fields
+``crd_return``   out   1       one credit returned
+``tok_done``     out   1       a token has been applied in this slice
+``lst_valid``    in    1       link-state update
+``lst_lag``      in    8       LAG of the update
+``lst_down``     in    1       new state
+``ctl_valid``    in    1       control access to this slice
+``ctl_write``    in    1       1: write
+``ctl_addr``     in    8       register offset
+``ctl_wdata``    in    32      write data
+``ctl_rvalid``   out   1       access done (reads and writes)
+``ctl_rdata``    out   32      read data
+``cpy_valid``    out   2       copy valid
+``cpy_data``     out   104     copies
+``cpy_ready``    in    2       egress can accept
+``scan_en``      in    1       shift enable, clock gate test enable
+``scan_in``      in    2       scan chain inputs
+``scan_out``     out   2       scan chain outputs
+================ ===== ======= ===================================================
+
+A token's ``spn_data`` holds ``TBL_CMD`` bits 24:0 in bits 24:0. ``ctl_rvalid``
+answers every ``ctl_valid`` two cycles later. ``crd_return`` pulses once for each
+entry the walker takes, and eight times after the group-table clear.
