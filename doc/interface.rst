@@ -283,8 +283,8 @@ Offset   Name                Acc   Contents
 0x04     ``DESC_COUNT``      R     descriptors and tokens taken by the walker
 0x08-0F  ``RDOWN0-7``        RW    remote-down vector, LAGs ``32w`` to
                                    ``32w+31`` in ``RDOWNw``
-0x10-13  ``STAGE0-3``        RW    staging words, reached only through
-                                   ``TBL_DATAn``
+0x10-13  ``STAGE0-3``        \-    staging words, written and read only
+                                   by the top's table command logic
 ======== =================== ===== =============================================
 
 Software accesses to slice offsets ``0x10`` to ``0x1F`` read 0 and are ignored,
@@ -327,11 +327,14 @@ Both resets are asynchronous at their pins and act on their own domain.
 
 The core reset ``rst_n``:
 
-* asserts inside the core at the third rising edge of ``clk`` after ``rst_n``
-  falls, and ends 2 to 3 edges after it rises, in every slice in the same cycle;
-* sets ``fab_ready`` to 0 at the same edge, and ``cpy_valid`` to 0, and
-  loses every descriptor, token and copy in the block (a descriptor accepted
-  in the two cycles before the core reset asserts is lost);
+* asserts in the top at the third or fourth rising edge of ``clk`` after
+  ``rst_n`` falls (the synchronizer asserts at once, and two plain flops then
+  retime it), reaches every slice a fixed number of cycles later in the same
+  cycle, and ends within 8 edges after ``rst_n`` rises;
+* sets ``fab_ready`` to 0 at the edge where it asserts in the top, and
+  ``cpy_valid`` to 0 once it reaches the slices, and loses every descriptor,
+  token and copy in the block (descriptors accepted in the three cycles before
+  the core reset asserts are lost);
 * clears the group tables (256 cycles after it ends, during which
   ``fab_ready`` stays 0), the remote-down vector, the ``updated`` flags, the
   counters, ``CTRL``, the staging flags and a table command in progress (which

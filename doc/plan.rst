@@ -1,0 +1,605 @@
+Mosbach-MRE plan
+================
+
+Mosbach-MRE is the egress multicast replication engine of the line card. The
+fabric delivers one multicast descriptor per line card, and the engine expands
+it into the local copies for the card's eight egress pipes. The top registers
+each descriptor at its north edge and sends it over a pipelined spine to eight
+identical slices, one for each pipe. Each slice looks up the group, walks the
+group's replication list, resolves LAG entries in its copy lanes and sends the
+copies that belong to its own pipe out of its south edge. The block is built in
+ASAP7 for a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers, including the copy rules and the
+outcome where requests meet, is specified in Mosbach-MRE interface. This
+document describes the structure behind those ports, the floorplan and the
+clocking. Every size and delay in it is an estimate of the plan and will be
+redone from the first synthesis.
+
+Levels and names
+----------------
+
+The design has two levels. ``mre_slice`` is a hardened partition and is placed
+eight times, as ``u_slice_0`` to ``u_slice_7``. Slice ``s`` serves egress pipe
+``s`` and gets its number on the ``slice_id`` pins, tied at the top.
+``mre_top`` holds the fabric intake, the link-state input, the register port,
+the spine, the reset synchronizers and the eight slice instances. Each level has
+its own sign-off configuration under ``signoff/``.
+
+The lane count ``LANES`` is set in the package ``mre_pkg`` and is 2. A slice has
+4 + 2 x ``LANES`` macros, so the block has 8 x 8 = 64. The requirements accept
+1 to 3 lanes, but neither neighbour of 2 fits this plan as drawn:
+
+* One lane would issue a four-entry group in four issue groups, and the last
+  copy would transfer at edge 14, over the latency limit of 12.
+* Three lanes need six lane macros in one row, 6 x 16.72 + 3 x 14 = 142 um
+  against a slice about 97 um wide, or a second row that makes the outline
+  about 2.3:1, and 80 macros in all.
+
+A change of ``LANES`` after the first synthesis therefore comes with a redrawn
+floorplan and outline before the outline is locked.
+
+Clocks and modes
+----------------
+
+============= ============= ============ ============= ==========================
+Clock         Port          ``func``     ``shift``     Domain
+============= ============= ============ ============= ==========================
+``clk``       ``clk``       1.0 ns       10 ns         core, top and slices
+``reg_clk``   ``reg_clk``   10 ns        10 ns         register port, top only
+============= ============= ============ ============= ==========================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. Setup uncertainty is 30 ps
+and hold uncertainty 8 ps for both clocks in both modes.
+
+``reg_clk`` is asynchronous to ``clk``. Every bit that crosses goes through the
+two-flop synchronizer wrapper ``mre_sync``, or is data held stable behind such a
+synchronized bit. The crossing paths, and the paths from the asynchronous reset
+pins to their synchronizers, are constrained with a maximum delay of one core
+period (1.0 ns) and no hold check instead of a false path, so that the timer
+still bounds them. The margin behind that bound is large. Address and write
+data are stable before the request flop changes, and the core samples them only
+after the request has passed its synchronizer, at least two ``clk`` periods
+(2 ns) later. Read data is stable before the core's acknowledge changes, and the
+register side loads it only after the acknowledge has passed its own
+synchronizer, at least one ``reg_clk`` period (10 ns) later.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
+low and asynchronous at the pins, and each goes only into a reset synchronizer
+of its own domain (``mre_reset_sync``). The synchronizer is built from
+``DFFASRHQNx1_ASAP7_75t_R`` flops, so it asserts at once and releases on the
+second clock edge. All other flops use a synchronous reset, because ASAP7 has no
+scan flop with an asynchronous reset.
+
+The core reset is distributed as follows:
+
+1. The synchronizer output passes through two ordinary ``clk`` flops. Their
+   output alone is the core reset of the top. It gates ``fab_ready``, so
+   ``fab_ready`` falls on a ``clk`` edge like any other flop output and never
+   asynchronously when ``rst_n`` falls.
+2. From there the reset travels to the slices beside the spine, through the
+   same number of register stages to every slice. All eight slices therefore
+   enter and leave reset in the same cycle, which is what lets a link-state
+   update or a table token act on all slices in the same cycle.
+3. With ``test_mode`` at 1, a multiplexer after the retiming flops takes the
+   core reset straight from ``rst_n``, and one after the register-side
+   synchronizer takes the register-port reset from ``reg_rst_n``, so that a
+   tester controls both. In ``func`` the
+   multiplexers are held by case analysis on ``test_mode``.
+
+The retiming flops add two ``clk`` cycles to the entry into and the exit from
+reset. The minimum reset length in Mosbach-MRE interface, section Resets,
+includes them and is set by the slower clock. A core reset of three ``reg_clk``
+periods (30 ns) spans at least three ``reg_clk`` edges, so the register side
+samples the synchronized "core in reset" state cleanly at least twice and
+cannot miss it. The same length held on ``reg_rst_n`` gives every ``reg_clk``
+flop at least two reset edges, and it is 30 core cycles long, so the core learns
+of it through its own synchronizer. The retiming and slice stages take only a
+few ``clk`` cycles of the 30.
+
+After the core reset ends, each slice clears its group tables by writing zero
+(no entries) to all 256 rows of both group macros in 256 cycles. The intake's
+credit counters reset to zero, and each slice returns its eight credits when its
+clear is finished, so ``fab_ready`` stays low until every slice can take a
+descriptor. What each reset clears and keeps, and the outcome of an access that
+meets a reset, are given in Mosbach-MRE interface, section Resets.
+
+Memories
+--------
+
+Every memory is one of the kit's single-port FakeRAM macros behind a wrapper.
+A read returns data one cycle after the address. The output is unknown after a
+cycle with ``ce_in`` low, so every consumer qualifies the read data with a valid
+bit of its own.
+
+=============================== ============================================= ========================
+Table                           Contents                                      Macros per slice
+=============================== ============================================= ========================
+Group table                     1,024 groups, two entries a row, 512 rows     2 x ``fakeram_256x64``
+Replication list                2,048 entries, four a row, 512 rows           2 x ``fakeram_256x128``
+LAG-member table, in each lane  256 LAGs of 16 members                        1 x ``fakeram_256x128``
+DF table, in each lane          256 LAGs, primary and fallback masks          1 x ``fakeram_256x128``
+=============================== ============================================= ========================
+
+The row formats are in Mosbach-MRE interface, section Formats. The group table
+and the list are separate in every slice, so software programs each slice with
+the entries that can give a copy in its pipe. The group entry holds an 11-bit
+start entry, so a list may begin anywhere in a row and the 2,048 entries serve
+all 1,024 groups. Software keeps a list of up to four entries inside one row.
+The LAG-member and DF tables hold the same contents in every lane of every
+slice, and one write reaches all of them.
+
+The kit's simulation model of FakeRAM ORs each write into the old row and starts
+at unknown. A group rewritten from two entries to one would then read three, and
+a group that was never written would drive an unknown list address. We keep our
+own model of each macro with a plain overwrite and the kit's read timing, and
+name it as the macro's model for sign-off. The testbench writes over a written
+row to check it.
+
+The kit's timing view of the macros is a single typical corner (0.7 V, 25 C),
+with 218 ps from clock to read data and 50 ps of setup. Sign-off times a view
+of this kind with a 10% derate, which gives 240 ps. The kit's flops are about
+1.45 times slower at SS than at the typical corner (``DFFHQNx1``, 94 ps against
+65 ps), so the budgets below carry 320 ps for a macro read. All macro figures are
+estimates on that account.
+
+Pipeline
+--------
+
+Latency is counted from the edge at which a descriptor transfers at the fabric
+port to the edge at which its copy transfers at a copy port with ``cpy_ready``
+high. Edge 0 is the fabric transfer.
+
+===== ======= ======================================================================
+Edge  Level   Register or access
+===== ======= ======================================================================
+0     top     intake register at the north pins
+1     top     spine register, one for each half of the block
+2     slice   input register, head of the input queue
+3     slice   group table read
+4     slice   list read, addressed straight from the group table's read data, and
+              the group entry register
+5     slice   list row register, part of the two-row issue window
+6     slice   LAG-member and DF reads, addressed from the issue select
+7     lane    DF bit (mask select by bucket and remote-down) and live-member count
+8     lane    scaled index (member hash times live count)
+9     lane    chosen member
+10    slice   copy output registers at the south pins
+11    port    first copy transfers
+===== ======= ======================================================================
+
+The copies of a descriptor's first issue group in a slice transfer at edge 11,
+and those of the second issue group at edge 12. With two lanes, a group of up
+to four entries in a slice that lies in one list row fits in two issue groups,
+so every copy transfers within 12 cycles. This is how we read the latency limit
+of the requirements. Entries beyond the fourth, and a list that crosses a row,
+add a cycle for each further issue group or row.
+
+For example, take a group whose list in slice 2 holds three LAG entries and
+whose list in slice 5 holds one port entry. Slice 2 issues entries 0 and 1 to
+lanes 0 and 1 at edge 6 and entry 2 to lane 0 at edge 7, so their copies, where
+slice 2 owns the chosen member, transfer at edges 11 and 12. Slice 5 sends its
+port copy at edge 11.
+
+Reaching 12 costs the path from the group table's read data to the list address
+(edge 3 to 4), which has no register in it. The group macros sit directly above
+the list macros to keep that path short.
+
+A plain port entry passes the lane stages unchanged, so all copies of a slice
+leave in issue order. When a slice emits a copy is given in Mosbach-MRE
+interface, section Copy rules. Every slice resolves a LAG entry in the same way,
+so only the slice that owns the chosen member sends it.
+
+Issue, lanes and flow control
+-----------------------------
+
+The walker reads one list row per cycle into a two-row window. The issue stage
+sends up to ``LANES`` entries of one descriptor per cycle, entry ``i`` of the
+walk to lane ``i mod LANES``, starting at the group's start entry and crossing
+row boundaries within the descriptor. The two-row window matters for a list
+that starts in the middle of a row, which would otherwise leave lanes idle at
+each row boundary.
+
+The lanes are pipelines without stalls. Their results enter a group FIFO, which
+has one slot for each lane in each issue group and a sent bit for each slot. A
+lane drops its valid after its own transfer and sets its sent bit, so a copy
+transfers once even when the other lane of its group is held. The group leaves
+the FIFO when every lane has sent its copy or had none. The copies of one issue
+group therefore leave before any copy of the next, which keeps the order of
+descriptors on every egress port. The issue stage sends only while the FIFO has
+room for every group in flight between the issue select and the FIFO.
+
+The intake holds a credit counter for each slice, set to the slice's input queue
+depth of 8. A descriptor is sent only when all eight counters are above zero,
+and a slice returns a credit when its walker takes the entry. The round trip is
+five cycles. A descriptor taken at edge 0 uses its credit then, reaches the
+queue at edge 2 and is taken by the walker at edge 3. The credit is registered
+in the slice at edge 3 and in the top at edge 4, and it is counted again at
+edge 5. A queue of 8 covers that with three entries to spare, so credits alone
+never hold back one descriptor per cycle.
+
+Throughput
+~~~~~~~~~~
+
+A lane reads its single-port LAG-member and DF macros once per cycle, so a
+slice resolves at most ``LANES`` entries per cycle. We read the throughput
+target of the requirements, which says that throughput scales with the lane
+count, as follows:
+
+* The block accepts one descriptor per cycle while no slice holds more of a
+  group's entries than it has lanes, and each lane sends one copy per cycle
+  while its ``cpy_ready`` is high.
+* Beyond that, a slice takes ``LANES`` entries per cycle. A group with four LAG
+  entries in every slice is accepted every second cycle with two lanes, which
+  is 500 descriptors in 1,000 cycles.
+
+No arrangement of one single-port table pair per lane reaches four LAG
+resolutions per cycle in a slice with two lanes, so this bound is stated
+beside the target wherever the target is reported.
+
+Discard
+~~~~~~~
+
+A lane holds ``cpy_valid`` and ``cpy_data`` until its copy transfers, and only
+the core reset clears them. Setting a slice's ``discard`` bit therefore leaves a
+copy that is already offered in place until it transfers. Every copy behind it
+in the lane pipeline, the group FIFO and the input queue is dropped and counted,
+so the slice drains whatever ``cpy_ready`` does and returns its credits. This
+keeps the rest of the block running when one egress queue manager stops.
+
+Table tokens and the control field
+----------------------------------
+
+Software reaches the tables through the staging words and the table command in
+the top. A command enters the descriptor stream as a token behind the
+descriptors accepted before it, and takes one queue entry and one credit in
+every slice like a descriptor. A write is applied when the token passes the read
+stage of its table (edge 3 for the group table, edge 4 for the list and edge 6
+for the lane tables). Every descriptor ahead of the token therefore sees the old
+row, and every descriptor behind it sees the new row, in every slice.
+
+A table command is acknowledged on the register port as soon as it is taken.
+Its progress (busy, done and the error bits) is read in ``TBL_STATUS``, which
+like every top register needs no credit. A second command while one is busy is
+refused, so a token never waits at the register port for a stopped slice. Each
+staging word has a staged flag, which the core reset clears. A write command
+that comes without all the words its table needs leaves the table unchanged and
+sets ``incomplete``. This stops a command held through a core reset from writing
+cleared staging data and reporting it as good.
+
+Slice control and status registers (``CTRL``, counters, ``RDOWN0-7``) are
+reached over a control field beside the spine that takes no credit. A slice
+answers each control access on ``ctl_rvalid`` two cycles later, and read data
+returns on a 32-bit path to the top. Software can therefore still read a slice
+whose egress has stopped and set its ``discard`` bit.
+
+Link-state updates have no ready and travel in a field of their own beside the
+spine payload, at the same depth to every slice. Each slice updates its 256-bit
+remote-down vector on arrival. Each LAG also has an ``updated`` flag, which the
+core reset clears and every update sets. A software write of ``RDOWNw`` leaves
+LAGs with the flag set unchanged, so a restore after a core reset cannot undo a
+newer update, and an update in the same cycle as a software write wins. The
+field has the same depth to every slice, so all slices apply an update in the
+same cycle.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``. The
+request is taken into ``reg_clk`` flops cleared by ``reg_rst_n``, so nothing is
+taken while that domain is in reset. Address and data are held while the
+request is up and cross to the core as data qualified by a two-flop synchronizer
+of the request. The core's acknowledge returns through a two-flop synchronizer,
+and the read data is loaded into ``reg_clk`` flops before ``reg_ack`` rises.
+
+Each request carries a one-bit tag, which comes back with its acknowledge, and
+an acknowledge with the wrong tag is dropped. Each side sees the other's reset
+state through a synchronizer. The core drops the answer to a request that the
+register side abandoned in its reset, and a request held while the core is in
+reset waits and runs once the core is out of reset. Without the tag, a register
+reset in the middle of a slow access would let the old access's acknowledge
+complete the next request, which would then never run.
+
+An access takes about six ``reg_clk`` cycles: one to take the request, about
+one for the core's synchronizer and the access itself (a slice register needs
+two ``clk`` cycles plus the return path), two for the acknowledge synchronizer,
+one to load the read data and one to raise ``reg_ack``.
+
+Scan
+----
+
+Flops are replaced by ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched
+by location after the first global placement. There are 18 chains, and no chain
+mixes clocks, so no lockup latch is needed.
+
+============== ===================================================
+Chain          Flops
+============== ===================================================
+0              top, ``clk``
+1              top, ``reg_clk``
+``2+2s``       slice ``s``, first of two
+``3+2s``       slice ``s``, second of two
+============== ===================================================
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A slice's flops are
+split by location into two chains of about equal length. The flops of the reset
+synchronizers and of the ``mre_sync`` synchronizers are left out of the chains.
+The two retiming flops of the core reset are ordinary flops and sit in chain 0.
+With ``test_mode`` at 1 the resets come from the pins, so the chains can be
+loaded and unloaded whatever the synchronizers hold.
+
+Clock gates and clock trees
+---------------------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``mre_clock_gate``,
+with the test enable tied to ``scan_en`` so that every gated flop shifts. We
+gate banks of flops that load together under one enable, such as queue entries,
+the list row window and the staging words.
+
+The top's trunk runs along the north strip from the ``clk`` pin at the north
+centre to the eight slice clock pins, with equal length to each. It is balanced
+against the insertion delay that the slice views give. Each slice builds its own
+tree from its clock pin, and the SRAM clock pins hang on the same tree as the
+flops. ``reg_clk`` has a small tree of its own at the west end of the north
+strip.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay is not charged to them, but the skew between port registers is.
+The intake registers and the sixteen sets of copy output registers must
+therefore be clocked close together, which the equal-length trunk and the same
+position of the output strip in every slice provide.
+
+Floorplan
+---------
+
+Slice size
+~~~~~~~~~~
+
+Each ``fakeram_256x128`` is 16.72 x 84.00 um (1,404.5 um2) and each
+``fakeram_256x64`` is 16.72 x 42.00 um (702.2 um2). A slice with two lanes has
+six of the first and two of the second, which take 6 x 1,404.5 + 2 x 702.2 =
+9,831 um2. Its 22,000 cells of about 0.14 um2 take 3,080 um2, which we round to
+3,100 um2. At the starting utilization of 52%, counted as cells and macros over
+the slice's core, the core needs (9,831 + 3,100) / 0.52 = 24,900 um2.
+
+The width is set by the row of lane macros, four macros and two channels of
+14 um: 4 x 16.72 + 2 x 14 = 94.9 um. With about 1 um at each edge to keep the
+macros inside the slice, the slice is 97 um wide and 24,900 / 97 = 256 um high.
+The macro columns take 42 + 84 = 126 um at the north end and the lane row 84 um
+at the south end, which leaves about 46 um for the middle band and the output
+strip. Outside the macros the slice has 24,900 - 9,831 = 15,070 um2 for 3,100
+um2 of cells, a local density of about 21%. That room goes to the channels,
+where the pins crowd.
+
+Block size
+~~~~~~~~~~
+
+The slices stand in one row with plain channels of 8 um between them, under a
+north strip 20 um high. The width is 8 x 97 + 7 x 8 = 832 um, about 840 um
+with the block's edges, and the height 256 + 20 = 276 um, about 280 um. The
+ratio of 840 / 280 = 3.0 meets the target of about 3:1.
+
+The channels may grow to 12 um, which would add 7 x 4 = 28 um and give 868 x
+280 um (3.1:1). The block holds 8 x 22,000 + 12,000 = 188,000 cells and 64
+macros. The top's 12,000 cells take about 1,700 um2, which is 10% of the north
+strip's 840 x 20 = 16,800 um2.
+
+Slice layout
+~~~~~~~~~~~~
+
+The slice is laid out from north to south in the order of its data flow. The
+FakeRAM pins are on M4 along the macro's west edge, with read data in the lower
+37 um (18 um on the 256x64), write data above it and the address, enables and
+clock at the top. Macros are therefore placed R0 or MY only, and their pins
+always face a channel or the walker.
+
+* The group macros sit at the north end, in two columns at the west and east
+  edges, with the list macros directly below them. The west column is MY and the
+  east column R0, so both face the walker between them. The start-entry bits
+  of the group macro's read data lie within 12 um of its bottom and the list
+  macro's address pins within 6 um of its top, so the wire of the edge 3 to 4
+  path is under about 20 um.
+* A middle band holds the list row window and the issue stage.
+* The four lane macros stand in one row above the output strip. Lane 0 has its
+  LAG-member macro (MY) at the west edge and its DF macro (R0) facing it across
+  a channel of about 14 um. Lane 1 repeats this, with its pair back to back to
+  lane 0's, so the two pinless edges meet in the middle of the slice.
+* The output strip along the south edge holds the group FIFO and the copy
+  output registers. Each lane's copy pins lie below its channel.
+
+Each lane channel is 14 um by 84 um and has the 2 x 267 = 534 signal pins of its
+two macros on its sides. It has about 680 vertical tracks (14 um at 36 nm on M3
+and 48 nm on M5). The nets that run along it use roughly 300 of them: the
+128 bits of write data shared by the lane macros, the addresses and enables,
+about 90 bits of entry and descriptor fields entering the lane and about 55 bits
+leaving it for the output strip. The channels are still the first congestion
+risk, because every pin must be reached on M4 at the macro's edge. A wider
+channel widens the slice by the same amount.
+
+Top layout
+~~~~~~~~~~
+
+The north strip holds the intake at the centre, a spine register at the middle
+of each half, the credit and read-return registers and the register port at the
+west end. The spine runs east and west in the strip on M4 and M6. Just beside
+the centre, one half's strip carries about 150 forward nets (descriptor, token,
+link state, control field and reset) and 4 x 35 return nets (credit, token done,
+control answer and 32 bits of read data), about 290 in all. The strip has about
+730 horizontal tracks on M4 and M6 (20 um at 48 nm and 64 nm).
+
+============ =========================================== ======================
+Edge         Pins                                        Count
+============ =========================================== ======================
+north        fabric descriptor, link state, ``clk``,     about 110, at the
+             ``rst_n``                                   centre
+south        copies, each lane in front of its slice     864, 108 a slice
+west         register port, ``reg_clk``, ``reg_rst_n``,  about 123
+             test pins
+============ =========================================== ======================
+
+The south pins of a slice take about one pin per 0.9 um of its 97 um, well
+within the M5 pitch of 48 nm.
+
+Layers and power
+----------------
+
+Slices route on M1 to M6 and the top on M1 to M7. M7 runs north and south. The
+chip reserves a third of the M7 tracks over the block for packet-buffer buses
+that cross it, so the top places M7 routing blockages in bands that together
+cover a third of the block's width, one band of about 35 um over the middle of
+each slice. The
+spine stays in the north strip on M4 and M6 and the copy outputs leave the
+slices straight to the south pins, so the top needs M7 only for its power
+straps.
+
+The slice grid has M1 rails, M5 straps that also reach the macros' M4 supply
+stripes, and M6 straps that are the slice's supply pins. The top grid adds M7
+straps over the slices outside the reserved bands, which connect to the slices'
+M6 pins.
+
+The static IR-drop limit of 2% per rail is split between the levels, because
+their drops add: 1.2% (7.6 mV of 0.63 V) inside each slice and 0.8% (5.0 mV) in
+the top. For IR analysis a ``fakeram_256x128`` draws 3 mW and a
+``fakeram_256x64`` 2 mW. A slice's macros draw 6 x 3 + 2 x 2 = 22 mW (35 mA at
+0.63 V) and the block's 176 mW. The standard-cell power comes from the activity
+of the testbench's workload run.
+
+SLVT cells may make up at most 32% of the cells. We plan them only where a
+stage below has the least spare, first the live-member count of lane stage 1.
+
+Timing budgets
+--------------
+
+The stage budgets below are estimates at SS for the stages that set the clock
+or the port budgets. A cycle leaves 1,000 - 30 = 970 ps after the setup
+uncertainty, and sign-off adds 5% derates on cells and nets. We use these
+figures from the kit's SS views:
+
+* flop clock to output 90 ps (``DFFHQNx1`` at 20 ps slew and 3 fF) and setup
+  about 20 ps, which we round up to 25 ps;
+* about 25 ps for a gate stage (``NAND2xp5`` driving two inputs), and about two
+  thirds of that in SLVT;
+* 320 ps for a macro read and 50 ps of macro setup, as derived under Memories;
+* about 0.7 ps per um for a repeated wire on M6, from the platform's resistance
+  (11.9 ohm/um) and capacitance (0.18 fF/um) with a ``BUFx4`` every 100 um.
+
+================================ ================================================= ========= =========
+Stage                            Path                                              Estimate  Spare
+================================ ================================================= ========= =========
+Group read to list address       macro 320, wire 15, 6 stages 150 (entry half,     535 ps    435 ps
+(edge 3 to 4)                    new or next row, macro select, fanout), macro
+                                 setup 50
+Lane stage 1 (edge 6 to 7)       macro 320, pin-edge route 30, live count 10       625 ps    345 ps
+                                 stages 250 (the DF bit's selection runs beside
+                                 it), setup 25
+Lane stage 2 (edge 7 to 8)       flop 90, 16 x 5 multiply to its top bits 15       490 ps    480 ps
+                                 stages 375, setup 25
+Lane stage 3 (edge 8 to 9)       flop 90, live prefix count, compare with the      490 ps    480 ps
+                                 index and 16-way select, 15 stages 375, setup 25
+Member pick to output register   flop 90, owner and DF checks 4 stages 100,        305 ps    665 ps
+(edge 9 to 10)                   FIFO bypass 2 stages 50, route 40, setup 25
+Copy output                      flop 90, output buffer and route 40, against      130 ps    340 ps
+                                 1,000 - 500 - 30 = 470 ps
+``cpy_ready`` input              buffer, lane state, enables of about 60 flops     175 ps    295 ps
+                                 6 stages 150, setup 25, against 470 ps
+Intake (``fab_desc`` and         load enable to 96 flops, 8 stages 200, setup 25,  225 ps    295 ps
+``lnk_*``)                       against 1,000 - 450 - 30 = 520 ps
+``fab_ready`` output             flop 90, gating 2 stages 50, buffer and route 40, 180 ps    340 ps
+                                 against 520 ps
+Spine, intake to half register   flop 90, 210 um 150, setup 25                     265 ps    705 ps
+(edge 0 to 1)
+Spine, half register to slices   flop 90, up to 160 um with four loads 115,        205 ps    395 ps
+(edge 1 to 2)                    against the 600 ps outside the slice
+================================ ================================================= ========= =========
+
+Lane stage 1 has the least spare and rests on the macro figure, which is the
+weakest number here. If the macro proves slower at SS than the 320 ps carried
+above, SLVT on the live count recovers about a third of its 250 ps. The member
+pick to output register stage keeps its spare on purpose for the late change.
+``fab_ready`` is taken from flops through at most two gates (credit and token
+state, core reset) and does not depend on ``fab_valid``.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The slice is timed alone with these budgets on its ports, as a share of the
+1,000 ps period. The uncertainty is taken inside.
+
+============================================= ============ ============
+Slice ports                                   Outside      Inside
+============================================= ============ ============
+Spine, link-state and control field inputs    600 ps       400 ps
+Outputs to the top (credits, token done,      600 ps       400 ps
+control answer and read data)
+Copy outputs and ``cpy_ready``                600 ps       400 ps
+============================================= ============ ============
+
+The copy budget outside the slice is the block's 500 ps plus 100 ps for the
+top's short route from the slice pins to the block pins. The outputs to the top
+have the longest outside route, up to about 370 um from the outer slice to the
+north strip's centre, which is about 260 ps of repeated wire. Inside the slice
+the copy output path (130 ps) and the ``cpy_ready`` path (175 ps) fit in the
+370 ps that the uncertainty leaves of 400 ps. The flat timing script checks
+that the slice's paths and the top's paths add up within a period on every
+port.
+
+Late change
+-----------
+
+After the slice's routed database is frozen, source-member pruning will be added
+as a script on that database. A lane will drop a copy whose chosen card port
+equals the descriptor's source port when a new enable bit is set. The source
+port already travels with each entry as part of the copy, so the change is a
+comparator and an enable at the member-pick output of each lane, in the stage
+from edge 9 to the copy output register.
+
+The design is prepared for it now:
+
+* ``CTRL`` bit 2 is reserved for the enable and reads 0.
+* The bit's write data already reaches the slice on the 32-bit ``ctl_wdata``
+  pins, which the ``RDOWN`` writes also use, so the change needs no new pin.
+* The stage from edge 9 to 10 keeps about 665 ps of spare, of which the
+  comparator takes about 100 ps.
+
+The source port is 8 bits and a card port 7, so the copy is dropped when source
+bit 7 is 0 and bits 6:0 equal the chosen card port. Each lane needs about 12
+cells for this (seven XNOR gates, an AND tree and the enable), and the
+enable flop with its load and read-back logic about 4 more. That is about 28
+cells per slice, against the limit of 120 added or moved cells. The new flop
+joins an existing clock leaf and scan chain, and the clock tree, the top and
+the slice's pins and outline stay as they are. The change is proved equivalent
+to the patched RTL and signed off at the slice and at the top, and both
+revisions ship.
+
+Figures for verification
+------------------------
+
+The ``workload`` run of the top-level testbench prints these figures, which
+sign-off compares with the goals of the specification.
+
+============================ ============================================================ ==============
+Figure                       Measured as                                                  Goal
+============================ ============================================================ ==============
+``latency_cycles``           worst count over single descriptors of groups with up to     at most 12
+                             four entries in one row per slice, sent into an idle block
+``intake_per_kcycle``        descriptors accepted in a steady window of 1,000 cycles,     at least 1,000
+                             for groups with no more entries in a slice than it has lanes
+``lane_copies_per_kcycle``   lowest count of any lane in such a window, with long lists   at least 1,000
+                             in every slice
+============================ ============================================================ ==============
+
+The ``lag4`` run sends four-LAG groups that are present in every slice and
+prints the rate it reaches, which is 500 descriptors in 1,000 cycles with two
+lanes by the bound under Throughput.
+
+Measured sizes
+--------------
+
+The figures in this document are the plan's estimates. The measured cell
+counts, areas, utilization, outline and stage slacks come from the first
+synthesis and placement runs, whose records are kept in ``runs/``, and will be
+entered here with the run that produced each.
