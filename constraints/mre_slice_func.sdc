@@ -1,0 +1,14 @@
+# mre_slice, functional mode
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan chains and clock-gate test enables are off in functional use
+set_case_analysis 0 [get_ports scan_en]
+
+# The scan ports carry no data while scan_en is 0. They keep the budget of the other ports to the top, so that their paths
+# stay timed without an exception and the top's long route to the west edge has its share.
+set scan_outside 600
+
+source [file join [file dirname [info script]] mre_slice_ports.sdc]

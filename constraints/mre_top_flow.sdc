@@ -1,0 +1,21 @@
+# mre_top, for synthesis and layout
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# scan_en and test_mode are left free here, so that the shift paths between flops are timed at the core period and get hold repair.
+
+# The chain ends get the nominal budget of functional mode.
+set scan_outside 100
+
+source [file join [file dirname [info script]] mre_top_ports.sdc]
+
+# Test controls
+# The tester holds them steady in each mode. They get the whole core period, and reach the reg_clk flops under the crossing bound below.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

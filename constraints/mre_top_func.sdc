@@ -1,0 +1,19 @@
+# mre_top, functional mode
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Scan chains and clock-gate test enables are off in functional use
+set_case_analysis 0 [get_ports scan_en]
+# The resets come through their synchronizers, not straight from the pins
+set_case_analysis 0 [get_ports test_mode]
+
+# The scan ports carry no data while scan_en is 0. A nominal budget keeps their paths timed without an exception.
+set scan_outside 100
+
+source [file join [file dirname [info script]] mre_top_ports.sdc]
