@@ -1,0 +1,30 @@
+# Regions in the north strip: the intake at the centre, a spine register at the middle of each half, the register port at the west end
+
+set strip_bottom [expr {$south_margin + $slice_height + $slice_halo}]
+set quarter [expr {0.25 * $die_width}]
+set regions [list \
+  intake u_intake. [expr {2 * $quarter}] $intake_span \
+  spine_west "g_half\[0\].u_spine." $quarter $spine_span \
+  spine_east "g_half\[1\].u_spine." [expr {3 * $quarter}] $spine_span \
+  register_port u_reg_port. [expr {0.5 * $register_span}] $register_span]
+
+foreach {name prefix centre span} $regions {
+  set x0 [expr {max(0.0, $centre - 0.5 * $span)}]
+  set x1 [expr {min($die_width, $x0 + $span)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    fail_flow "region $name: no instance starts with $prefix"
+  }
+  puts [format "region %s: %d cells in x %.1f to %.1f um" $name $members $x0 $x1]
+}

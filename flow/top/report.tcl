@@ -1,0 +1,14 @@
+# Top placement reports: timing at the slow corner, area, and a global route for congestion
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count $report_paths -format summary > $results/3_place_worst_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/3_place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/3_place_hold_paths.rpt
+report_checks -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 -format end > $results/3_place_setup_misses.rpt
+report_wns -digits 1 > $results/3_place_timing.rpt
+report_tns -digits 1 >> $results/3_place_timing.rpt
+report_worst_slack -min -digits 1 >> $results/3_place_timing.rpt
+report_design_area >> $results/3_place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_place_electrical.rpt
+
+global_route -allow_congestion -verbose -congestion_report_file $results/3_place_congestion.rpt

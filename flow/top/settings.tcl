@@ -1,0 +1,46 @@
+# Top layout settings by stage
+
+# Floorplan
+set slice_master mre_slice
+set slice_count 8
+set channel_width 8.0
+set edge_margin 4.0
+set south_margin 2.16
+set north_strip 20.25
+set slice_halo 0.54
+set tap_distance 25
+
+# Slices start on a multiple of 0.432 um, the common step of the site (0.054)
+# and the M5 tracks (0.048), so that their edge pins fall on the top's tracks.
+set slice_step 0.432
+
+# Regions in the north strip, widths in um
+set intake_span 80.0
+set spine_span 60.0
+set register_span 60.0
+
+# Reserved M7 bands, one over the middle of each slice, a third of the tracks in all
+set reserved_layer M7
+set reserved_share [expr {1.0 / 3.0}]
+
+# Pins and layers
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_depth 0.4
+set north_pin_span 60.0
+set west_pin_span 80.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set strap_width 0.544
+set strap_pitch 5.4
+set strap_cut_pitch {0.34 0.08}
+
+# Placement
+set place_density 0.45
+set place_seed 1
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Reports
+set report_paths 20
