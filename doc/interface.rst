@@ -64,7 +64,9 @@ For each entry:
   copy's ``port`` is ``card_port[3:0]``.
 * A LAG entry with LAG number ``L`` is resolved in a copy lane:
 
-  1. The bucket is ``hash[5:0]``. The DF bit is bit ``bucket`` of the fallback
+  1. The bucket is the low half of the hash folded to six bits,
+     ``hash[5:0] ^ hash[11:6] ^ {2'b00, hash[15:12]}``, so that every hash bit
+     counts. The DF bit is bit ``bucket`` of the fallback
      mask when bit ``L`` of the slice's remote-down vector is set, else of the
      primary mask.
   2. ``live`` is the number of members with the live bit set (0 to 16).
@@ -229,7 +231,9 @@ Bits     Field        Meaning
 
 Reading ``TBL_CMD`` returns the last command taken.
 
-``TBL_STATUS`` bits (a write of any value clears bits 2 to 4):
+``TBL_STATUS`` bits (a write of any value clears bits 2 to 4; ``lost`` survives
+the core reset so that it can report a lost command, and its value at power-up is
+undefined until software first writes ``TBL_STATUS``):
 
 ====== ================ ==========================================================
 Bit    Name             Meaning
