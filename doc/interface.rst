@@ -336,7 +336,9 @@ The core reset ``rst_n``:
   retime it), reaches every slice a fixed number of cycles later in the same
   cycle, and ends within 8 edges after ``rst_n`` rises;
 * sets ``fab_ready`` to 0 at the edge where it asserts in the top, and
-  ``cpy_valid`` to 0 once it reaches the slices, and loses every descriptor,
+  ``cpy_valid`` to 0 three edges later (at the sixth or seventh edge after
+  ``rst_n`` falls: one edge to the spine register, one to the slice's reset
+  register and one to the copy output registers), and loses every descriptor,
   token and copy in the block (descriptors accepted in the three cycles before
   the core reset asserts are lost);
 * clears the group tables (256 cycles after it ends, during which
@@ -346,7 +348,12 @@ The core reset ``rst_n``:
 * leaves the register port running. A request that is not yet acknowledged
   when the core reset asserts, or that arrives during it, waits and is
   performed after the core reset ends. A write may therefore take effect twice,
-  which leaves every register as one write would.
+  which leaves every register as one write would. The register side learns of
+  the core reset through a synchronizer, so an access acknowledged less than
+  40 ns (four ``reg_clk`` periods) after ``rst_n`` falls may still carry the
+  answer of an access performed before the reset (the outcome is free there).
+  Every later acknowledge answers an access performed after the core reset
+  ends.
 
 The register-port reset ``reg_rst_n`` clears the register side: ``reg_ack``
 and ``reg_rdata`` fall to 0, and ``reg_req`` is ignored until the reset ends.
