@@ -1,0 +1,158 @@
+# Project checks of the layouts and netlists, beside sign-off
+#   make -f scripts/checks.mk check-NAME LEVEL=slice|top
+# Each check-NAME-bad target runs the check on its damaged input from
+# tests/cases and passes only when the check fails there.
+
+LEVEL ?= slice
+PYTHON ?= python3
+STA ?= sta
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ifndef sim
+include tools/tools.mk
+endif
+
+# Keeps byte code out of scripts/
+export PYTHONDONTWRITEBYTECODE := 1
+
+CHECKS_OUT := build/checks
+CASES := tests/cases
+CHECK_SCRIPTS := scripts
+
+# Newest layout of each level: the final one once it exists, else the placed one
+stage_of = $(if $(wildcard build/$(1)/6_final.def),6_final,3_place)
+SLICE_STAGE = $(call stage_of,slice)
+TOP_STAGE = $(call stage_of,top)
+SLICE_DEF = build/slice/$(SLICE_STAGE).def
+TOP_DEF = build/top/$(TOP_STAGE).def
+SLICE_NETLIST = build/slice/$(SLICE_STAGE).v
+TOP_NETLIST = build/top/$(TOP_STAGE).v
+SLICE_SPEF = build/slice/views/mre_slice.spef
+TOP_SPEF = build/top/6_final.spef
+SLICE_VIEW_LEF ?= $(or $(TOP_SLICE_LEF),build/slice/views/mre_slice.lef)
+LEVEL_DEF = $(if $(filter top,$(LEVEL)),$(TOP_DEF),$(SLICE_DEF))
+LEVEL_ODB = $(LEVEL_DEF:.def=.odb)
+
+# Parasitics for timing: spef once both levels are extracted, slice while only
+# the slice is, else none (ideal wires)
+PARASITICS ?= $(if $(wildcard $(SLICE_SPEF)),$(if $(wildcard $(TOP_SPEF)),spef,slice),none)
+
+# Runs a check that must fail: $(call must_fail,COMMAND)
+define must_fail
+	@if $(1); then echo "the check passed a damaged input"; exit 1; else echo "the check failed on its damaged input, as it should"; fi
+endef
+
+.PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad \
+	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad
+
+# In CI, the floorplan and scan targets of both levels on their placed layouts
+ci-checks:
+	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=slice SLICE_STAGE=3_place TOP_STAGE=3_place
+	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=top SLICE_STAGE=3_place TOP_STAGE=3_place
+
+checks: check-floorplan check-scan check-reset check-slvt check-timing check-clock-slew
+checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad check-timing-bad check-clock-slew-bad
+
+# Floorplan and scan targets
+floorplan_args = --level $(LEVEL) --settings $(2) --platform $(PLATFORM_DIR) --def $(1) \
+	$(if $(filter top,$(LEVEL)),--lef $(SLICE_VIEW_LEF))
+
+check-floorplan:
+	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py $(call floorplan_args,$(LEVEL_DEF),flow/$(LEVEL)/settings.tcl)
+
+check-floorplan-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/floorplan_$(LEVEL)
+	cp build/$(LEVEL)/outline.rpt $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/
+	sed -f $(CASES)/floorplan_$(LEVEL).sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/layout.def
+	sed -f $(CASES)/settings_layers.sed flow/$(LEVEL)/settings.tcl > $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/settings.tcl
+	$(call must_fail,PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py \
+		$(call floorplan_args,$(CHECKS_OUT)/bad/floorplan_$(LEVEL)/layout.def,$(CHECKS_OUT)/bad/floorplan_$(LEVEL)/settings.tcl))
+
+# Scan shift through every chain
+scan_defs = --slice-def $(1) --slice-netlist $(2) $(if $(filter top,$(LEVEL)),--top-def $(TOP_DEF) --top-netlist $(TOP_NETLIST) --slice-lef $(SLICE_VIEW_LEF))
+
+define scan_run
+	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_scan.py prepare --level $(LEVEL) --out $(1) \
+		--platform $(PLATFORM_DIR) $(call scan_defs,$(SLICE_DEF),$(2))
+	status=0; $(call sim,$(1)/files.f,scan_tb,1) > $(1)/sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(1)/sim.log
+endef
+
+check-scan:
+	@mkdir -p $(CHECKS_OUT)/scan_$(LEVEL)
+	$(call scan_run,$(CHECKS_OUT)/scan_$(LEVEL),$(SLICE_NETLIST))
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level $(LEVEL) --log $(CHECKS_OUT)/scan_$(LEVEL)/sim.log
+
+check-scan-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/scan_$(LEVEL)
+	sed -f $(CASES)/scan_netlist.sed $(SLICE_NETLIST) > $(CHECKS_OUT)/bad/scan_slice.v
+	$(call scan_run,$(CHECKS_OUT)/bad/scan_$(LEVEL),$(CHECKS_OUT)/bad/scan_slice.v)
+	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level $(LEVEL) --log $(CHECKS_OUT)/bad/scan_$(LEVEL)/sim.log)
+
+# Four-state reset of the RTL
+define reset_run
+	$(PYTHON) $(CHECK_SCRIPTS)/check_reset.py prepare --level $(LEVEL) --out $(1) --rtl $(2) --platform $(PLATFORM_DIR)
+	status=0; $(call sim,$(1)/files.f,reset_tb,1) > $(1)/sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(1)/sim.log
+endef
+
+check-reset:
+	$(call reset_run,$(CHECKS_OUT)/reset_$(LEVEL),rtl)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_reset.py judge --level $(LEVEL) --log $(CHECKS_OUT)/reset_$(LEVEL)/sim.log
+
+check-reset-bad:
+	rm -rf $(CHECKS_OUT)/bad/reset_$(LEVEL) && mkdir -p $(CHECKS_OUT)/bad/reset_$(LEVEL)
+	cp -r rtl $(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl
+	find $(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl -name '*.sv' -exec sed -i -f $(CASES)/reset_$(LEVEL).sed {} +
+	$(call reset_run,$(CHECKS_OUT)/bad/reset_$(LEVEL),$(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl)
+	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_reset.py judge --level $(LEVEL) --log $(CHECKS_OUT)/bad/reset_$(LEVEL)/sim.log)
+
+# SLVT share, per level and flat
+check-slvt:
+	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_slvt.py --slice $(SLICE_DEF) $(if $(filter top,$(LEVEL)),--top $(TOP_DEF))
+
+check-slvt-bad:
+	$(call must_fail,PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_slvt.py --slice $(SLICE_DEF) --top $(CASES)/slvt_over.def)
+
+# Flat timing of the block, both modes
+timing_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(1) \
+	PARASITICS=$(PARASITICS) TOP_SPEF=$(TOP_SPEF) SLICE_SPEF=$(SLICE_SPEF)
+
+check-timing:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for mode in func shift; do \
+		$(call timing_env,$(SLICE_NETLIST)) MODE=$$mode $(STA) -exit $(CHECK_SCRIPTS)/check_timing.tcl \
+			> $(CHECKS_OUT)/timing_$$mode.log 2>&1 || status=1; \
+		grep -v '^Warning' $(CHECKS_OUT)/timing_$$mode.log | grep -v '^FAIL timing .*share' | tail -n 12; \
+		grep -c '^FAIL timing .*share' $(CHECKS_OUT)/timing_$$mode.log | sed 's/$$/ budget failures/'; \
+	done; exit $$status
+
+# The damage slows the top's side of the spine only, so the slices' clock trees stay as they are.
+check-timing-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	sed -f $(CASES)/timing_netlist.sed $(TOP_NETLIST) > $(CHECKS_OUT)/bad/timing_top.v
+	$(call must_fail,$(call timing_env,$(SLICE_NETLIST)) TOP_NETLIST=$(CHECKS_OUT)/bad/timing_top.v MODE=func \
+		$(STA) -exit $(CHECK_SCRIPTS)/check_timing.tcl > $(CHECKS_OUT)/bad/timing_func.log 2>&1)
+	grep '^FAIL\|^budgets\|worst slack' $(CHECKS_OUT)/bad/timing_func.log | head -20
+
+# Clock slew on the final layout, every mode and corner
+# The layout database is the flow's own, so the flow's layout tool reads it.
+clock_slew_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LEVEL) ODB=$(LEVEL_ODB) SLICE_LIB_DIR=$(dir $(SLICE_VIEW_LEF))
+
+define clock_slew_run
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+		$(clock_slew_env) MODE=$$mode CORNER=$$corner $(2) $(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) \
+			> $(1)_$${mode}_$${corner}.log 2>&1 || status=1; \
+		grep -h '^FAIL\|^PASS\|tree pins\|parasitics' $(1)_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+endef
+
+# Without a SPEF the script extracts the routed layout itself.
+check-clock-slew:
+	@mkdir -p $(CHECKS_OUT)
+	$(call clock_slew_run,$(CHECKS_OUT)/clock_slew_$(LEVEL),SPEF=)
+
+check-clock-slew-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(call must_fail,$(MAKE) -s -f scripts/checks.mk bad-clock-slew-run LEVEL=$(LEVEL))
+
+.PHONY: bad-clock-slew-run
+bad-clock-slew-run:
+	$(call clock_slew_run,$(CHECKS_OUT)/bad/clock_slew_$(LEVEL),SPEF= CLOCK_SLEW_SDC=$(CASES)/clock_slew_limit.sdc)
