@@ -4,12 +4,18 @@ TOP_OUT := build/top
 TOP_RTL ?= rtl/mre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= constraints/mre_top_flow.sdc
 TOP_SDC_SOURCED := $(filter-out $(TOP_SDC),$(sort $(wildcard constraints/mre_top_*.sdc)))
-TOP_LAYOUT_SCRIPTS := $(sort $(wildcard flow/top/*.tcl flow/common/*.tcl))
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,slice_lef.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl regions.tcl settings.tcl) \
+	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
+TOP_PLACE_SCRIPTS := $(addprefix flow/top/,place.tcl report.tcl settings.tcl) \
+	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_stitch.tcl)
 
-# Views of the slice. Until the slice flow writes its own, a stand-in made from
-# the planned outline and the partition budgets takes their place.
-TOP_SLICE_LEF ?= $(TOP_OUT)/slice/mre_slice.lef
-TOP_SLICE_LIB ?= $(TOP_OUT)/slice/mre_slice_ss.lib
+# Views of the slice, written by the slice flow one corner at a time
+TOP_SLICE_VIEWS ?= build/slice/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mre_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ff.lib
+TOP_SLICE_GDS ?= build/slice/6_final.gds
+TOP_SLICE_ABSTRACT := $(TOP_OUT)/slice/mre_slice.lef
 
 # The top runs beside the slice, so it takes fewer threads.
 TOP_THREADS ?= 4
@@ -17,7 +23,8 @@ TOP_THREADS ?= 4
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=mre_top \
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) \
-	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB))
+	SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
+	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -26,19 +33,16 @@ floorplan-top: $(TOP_OUT)/2_floorplan.odb
 place-top: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png
 picture-top: $(TOP_OUT)/3_place.png
 
-# Stand-in views of the slice
-$(TOP_OUT)/slice/mre_slice.lef $(TOP_OUT)/slice/mre_slice_ss.lib &: flow/top/slice_standin.tcl
-	tclsh flow/top/slice_standin.tcl $(TOP_OUT)/slice
-
 # Stamps hold the hash of each stage's inputs
 $(TOP_OUT)/stamps/synth: FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_SOURCED) $(SYNTH_INPUTS),$(TOP_THREADS))
 
-$(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) FORCE
-	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_LAYOUT_SCRIPTS),$(TOP_THREADS))
+# The slice views are hashed but not remade here: make views-slice writes them.
+$(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
+	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_THREADS))
 
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_LAYOUT_SCRIPTS),$(TOP_THREADS))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_ABSTRACT) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)
@@ -52,6 +56,7 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth
 # Floorplan, slices, pins, taps, grid and scan swap
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/stamps/floorplan
 	@mkdir -p $(TOP_OUT)/logs
+	tclsh flow/top/slice_lef.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_ABSTRACT)
 	$(top_env) $(call pnr,flow/top/floorplan.tcl) 2>&1 | tee $(TOP_OUT)/logs/2_floorplan.log
 
 # Placement, scan stitching, repair and reports
@@ -60,10 +65,41 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/stamps/place
 	$(top_env) $(call pnr,flow/top/place.tcl) 2>&1 | tee $(TOP_OUT)/logs/3_place.log
 
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) \
 		PICTURE_DEF=$(TOP_OUT)/3_place.def PICTURE_FILE=$@ \
 		$(OPENROAD) -exit flow/top/picture.tcl > $(TOP_OUT)/logs/3_place_picture.log 2>&1
 
 CLEAN_TARGETS += clean-top
 clean-top:
 	rm -rf $(TOP_OUT)
+
+# Clock tree, routing and the final layout
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/corners.tcl flow/top/report.tcl flow/top/settings.tcl flow/common/corners.tcl
+TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top/report.tcl flow/top/settings.tcl flow/common/corners.tcl
+
+.PHONY: cts-top route-top final-top gds-top pictures-top
+
+cts-top: $(TOP_OUT)/4_cts.odb
+route-top: $(TOP_OUT)/5_route.odb
+final-top: $(TOP_OUT)/6_final.def
+gds-top: $(TOP_OUT)/6_final.gds
+pictures-top: $(TOP_OUT)/6_final.png
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_CTS_SCRIPTS)
+	$(top_env) $(call pnr,flow/top/cts.tcl) 2>&1 | tee $(TOP_OUT)/logs/4_cts.log
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_ROUTE_SCRIPTS)
+	$(top_env) $(call pnr,flow/top/route.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_route.log
+
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/top/final.tcl
+	$(top_env) $(call pnr,flow/top/final.tcl) 2>&1 | tee $(TOP_OUT)/logs/6_final.log
+
+# The slice's own GDS goes in once its flow has written it.
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def flow/top/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_OUT)/6_final.def -rd out=$@ \
+		-rd slice_lef=$(TOP_SLICE_ABSTRACT) -rd slice_gds=$(TOP_SLICE_GDS) 2>&1 | tee $(TOP_OUT)/logs/6_gds.log
+
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) \
+		PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE_FILE=$@ PICTURE_ZOOM_FILE=$(TOP_OUT)/6_final_channel.png \
+		$(OPENROAD) -exit flow/top/picture.tcl > $(TOP_OUT)/logs/6_picture.log 2>&1

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/3_place.def"
+def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
 [[mode]]
@@ -55,6 +55,14 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# The slice partition, hardened and placed eight times. The LEF is the run-time
+# copy that the layout is made with, its obstructions clipped to the outline.
+[[macro]]
+name = "mre_slice"
+lef = "build/top/slice/mre_slice.lef"
+gds = "build/slice/6_final.gds"
+lib = { slow = "build/slice/views/mre_slice_ss.lib", typical = "build/slice/views/mre_slice_tt.lib", fast = "build/slice/views/mre_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -12,6 +12,11 @@ read_liberty $::env(SLICE_LIB)
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_constraints $::env(SDC_FILE)
+
+# Each slice has its number tied at its slice_id pins. The timer warns that a
+# model with tied inputs may hide gates that switch together, which cannot
+# happen on a pin that never switches, so that warning is silenced.
+suppress_message STA 3793
 check_constraints
 
 # Slices, west to east by their number
@@ -53,7 +58,10 @@ puts $outline_file [format "slice_width_um %.3f\nslice_height_um %.3f\nchannel_u
 close $outline_file
 
 set die [list 0 0 $die_width $die_height]
-initialize_floorplan -die_area $die -core_area $die -site $site
+# The rows stop two rows short of the north edge. With the last rail on the
+# edge, its stacked vias to the M7 straps shorted with the north pins.
+set core [list 0 0 $die_width [expr {$die_height - 2 * $row_height}]]
+initialize_floorplan -die_area $die -core_area $core -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -71,10 +79,14 @@ foreach inst $slices {
 source $flow_dir/top/pins.tcl
 
 # Taps
-# The tap cell also serves as end cap, so that the rows of the 8 um channels
-# get a tap at each end.
+# The channels and edge margins beside the slices carry wires only, so the
+# row cut around each slice spans them and they keep no rows. Cells there,
+# hold buffers above all, crowded the channel mouths until global routing
+# failed. The tap cell also serves as end cap.
+set east_margin [expr {$die_width - $first_x - ($slice_count - 1) * $slice_pitch - $slice_width}]
+set channel_halo [expr {max($slice_pitch - $slice_width, $first_x, $east_margin) + $site_width}]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $slice_halo -halo_width_y $slice_halo
+  -halo_width_x $channel_halo -halo_width_y $slice_halo
 
 source $flow_dir/top/bands.tcl
 source $flow_dir/top/pdn.tcl

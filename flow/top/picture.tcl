@@ -1,4 +1,5 @@
-# Top layout picture from a DEF, for openroad under QT_QPA_PLATFORM=offscreen
+# Top layout pictures from a DEF, for openroad under QT_QPA_PLATFORM=offscreen
+#   PICTURE_ZOOM_FILE, when set, gets the channel between the middle slices and the strip above it
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -17,3 +18,19 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 save_image -resolution 0.25 $::env(PICTURE_FILE)
+
+if {[info exists ::env(PICTURE_ZOOM_FILE)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west [[$block findInst u_slice_3] getBBox]
+  set east [[$block findInst u_slice_4] getBBox]
+  set die [$block getDieArea]
+  set x0 [expr {([$west xMax] - 12 * $dbu) / double($dbu)}]
+  set x1 [expr {([$east xMin] + 12 * $dbu) / double($dbu)}]
+  set y1 [expr {[$die yMax] / double($dbu)}]
+  set y0 [expr {$y1 - 60.0}]
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Layers/M7" visible false
+  gui::set_display_controls "Layers/V6" visible false
+  save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.01 $::env(PICTURE_ZOOM_FILE)
+}

@@ -11,6 +11,7 @@ set_thread_count $::env(THREADS)
 read_liberty $::env(SLICE_LIB)
 read_db $results/2_floorplan.odb
 read_constraints $::env(SDC_FILE)
+suppress_message STA 3793
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $repair_dont_use
 
@@ -68,10 +69,21 @@ connect_scan_enable scan_en [concat $core_chain $register_chain]
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Port buffers
+# The copy ports run straight to slice pins, so without a buffer of their
+# own they would meet the slices' logic at the pin.
+buffer_ports -inputs -outputs
+
 # Repair and legalization
+# Setup repair keeps the buffer trees of repair_design. Left free, it took
+# apart the tree of scan_en, which spans the die, and strung its loads on a
+# chain that legalization then stretched by 360 um.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_legal
@@ -81,4 +93,6 @@ write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
 
+estimate_parasitics -placement
 source $flow_dir/top/report.tcl
+global_route -allow_congestion -verbose -congestion_report_file $results/3_place_congestion.rpt

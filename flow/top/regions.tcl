@@ -2,13 +2,15 @@
 
 set strip_bottom [expr {$south_margin + $slice_height + $slice_halo}]
 set quarter [expr {0.25 * $die_width}]
+# Each reset synchronizer sits with the logic at its reset pin: rst_n enters
+# at the north centre and reg_rst_n on the west edge.
 set regions [list \
-  intake u_intake. [expr {2 * $quarter}] $intake_span \
-  spine_west "g_half\[0\].u_spine." $quarter $spine_span \
-  spine_east "g_half\[1\].u_spine." [expr {3 * $quarter}] $spine_span \
-  register_port u_reg_port. [expr {0.5 * $register_span}] $register_span]
+  intake {u_intake. u_reset_ctrl.u_core_sync. u_reset_ctrl.core_} [expr {2 * $quarter}] $intake_span \
+  spine_west {g_half[0].u_spine.} $quarter $spine_span \
+  spine_east {g_half[1].u_spine.} [expr {3 * $quarter}] $spine_span \
+  register_port {u_reg_port. u_reset_ctrl.u_reg_sync. u_reset_ctrl.reg_} [expr {0.5 * $register_span}] $register_span]
 
-foreach {name prefix centre span} $regions {
+foreach {name prefixes centre span} $regions {
   set x0 [expr {max(0.0, $centre - 0.5 * $span)}]
   set x1 [expr {min($die_width, $x0 + $span)}]
   set region [odb::dbRegion_create $block $name]
@@ -18,13 +20,17 @@ foreach {name prefix centre span} $regions {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-      $group addInst $inst
-      incr members
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    fail_flow "region $name: no instance starts with $prefix"
+    fail_flow "region $name: no instance starts with $prefixes"
   }
   puts [format "region %s: %d cells in x %.1f to %.1f um" $name $members $x0 $x1]
 }

@@ -44,3 +44,29 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL
 
 # Reports
 set report_paths 20
+
+# Clock tree
+# The trunk runs 3 um above the slices' north edge, where their clock pins are.
+set trunk_cell BUFx16f_ASAP7_75t_R
+set trunk_offset 3.0
+set tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set leaf_cell BUFx4_ASAP7_75t_R
+set tree_max_skew 20
+set balance_cell BUFx4_ASAP7_75t_R
+set balance_step 15.0
+set balance_stages 48
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set route_end_iteration 64
+# Every threshold voltage needs its own fill, since rows take the implant of their neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+# Hold repair on global routes pads only what still misses: with a margin of
+# 10 ps it added 4,300 buffers at the slice inputs, which then blocked routing.
+set route_hold_margin 2
