@@ -356,7 +356,9 @@ The core reset ``rst_n``:
   ends.
 
 The register-port reset ``reg_rst_n`` clears the register side: ``reg_ack``
-and ``reg_rdata`` fall to 0, and ``reg_req`` is ignored until the reset ends.
+and ``reg_rdata`` are 0 from the fourth rising edge of ``reg_clk`` after
+``reg_rst_n`` falls (a synchronizer and two retiming flops, as for the core),
+and ``reg_req`` is ignored until the reset ends.
 A request abandoned by it may or may not have taken effect in the core (the
 outcome is free), and its answer is dropped. Traffic and the core are not
 affected.
