@@ -7,7 +7,7 @@ SLICE_SDC_SOURCED := $(filter-out $(SLICE_SDC),$(sort $(wildcard constraints/mre
 SLICE_SETTINGS := flow/slice/settings.tcl
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
-SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl) \
+SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_stitch.tcl)
 
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
@@ -61,3 +61,59 @@ equiv-slice: $(SLICE_OUT)/3_place.odb
 CLEAN_TARGETS += clean-slice
 clean-slice:
 	rm -rf $(SLICE_OUT)
+
+# Views for the top, one session for each corner
+SLICE_VIEWS := $(SLICE_OUT)/views
+SLICE_VIEW_SOURCE ?= 6_final
+SLICE_VIEW_SCRIPTS := flow/slice/views.tcl $(addprefix flow/common/,corners.tcl checks.tcl)
+
+.PHONY: views-slice
+views-slice: $(addprefix $(SLICE_VIEWS)/mre_slice_,ss.lib tt.lib ff.lib)
+
+$(SLICE_VIEWS)/mre_slice_ss.lib: $(SLICE_VIEWS)/mre_slice.lef
+	@test -f $@
+
+$(SLICE_VIEWS)/mre_slice.lef: $(SLICE_OUT)/$(SLICE_VIEW_SOURCE).odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(SLICE_VIEWS) $(SLICE_OUT)/logs
+	$(slice_env) MRE_VIEWS=1 VIEWS_DIR=$(abspath $(SLICE_VIEWS)) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=SS \
+		THREADS=2 $(call pnr,flow/slice/views.tcl) > $(SLICE_OUT)/logs/views_ss.log 2>&1
+
+$(SLICE_VIEWS)/mre_slice_tt.lib $(SLICE_VIEWS)/mre_slice_ff.lib: $(SLICE_VIEWS)/mre_slice_%.lib: $(SLICE_OUT)/$(SLICE_VIEW_SOURCE).odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(SLICE_VIEWS) $(SLICE_OUT)/logs
+	$(slice_env) MRE_VIEWS=1 VIEWS_DIR=$(abspath $(SLICE_VIEWS)) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
+		VIEW_CORNER=$(shell echo $* | tr a-z A-Z) THREADS=2 $(call pnr,flow/slice/views.tcl) > $(SLICE_OUT)/logs/views_$*.log 2>&1
+
+# Clock tree, routing and the final database
+SLICE_CTS_SCRIPTS := $(addprefix flow/slice/,cts.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl)
+SLICE_ROUTE_SCRIPTS := $(addprefix flow/slice/,route.tcl channels.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl)
+
+.PHONY: cts-slice route-slice gds-slice final-slice
+cts-slice: $(SLICE_OUT)/4_cts.odb
+route-slice: $(SLICE_OUT)/6_final.odb
+gds-slice: $(SLICE_OUT)/6_final.gds
+final-slice: $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/6_final.png views-slice
+
+$(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb $(SLICE_CTS_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	$(slice_env) $(call pnr,flow/slice/cts.tcl) 2>&1 | tee $(SLICE_OUT)/logs/4_cts.log
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	$(slice_env) $(call pnr,flow/slice/route.tcl) 2>&1 | tee $(SLICE_OUT)/logs/5_route.log
+
+# GDS from the routed DEF, with the kit's cell layouts
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SLICE_GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(SLICE_OUT)/6_final.def: $(SLICE_OUT)/6_final.odb
+	@test -f $@
+
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.def flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py mre_slice $< $@ $(PLATFORM_DIR) $(SLICE_LEFS) -- $(SLICE_GDS_LIBRARIES) \
+		2>&1 | tee $(SLICE_OUT)/logs/6_gds.log
+
+# Pictures of the routed slice
+$(SLICE_OUT)/6_final.png: $(SLICE_OUT)/6_final.def flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ \
+		PICTURE_ZOOM_FILE=$(SLICE_OUT)/6_final_channels.png $(OPENROAD) -exit flow/slice/picture.tcl \
+		> $(SLICE_OUT)/logs/6_final_picture.log 2>&1

@@ -4,7 +4,7 @@ design = "designs/mre_slice.json"
 
 [files]
 synth = "build/slice/1_synth.v"
-def = "build/slice/3_place.def"
+def = "build/slice/6_final.def"
 gds = "build/slice/6_final.gds"
 
 [[mode]]

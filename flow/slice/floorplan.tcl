@@ -36,7 +36,7 @@ lassign [dict get $macro_sizes fakeram_256x64] small_width small_height
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {4 * $large_width + 2 * $channel_width + 2 * $side_margin}]
+set core_width [expr {4 * $large_width + 2 * $channel_width + 2 * $side_margin + $lane_gap}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set area_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set stack_height [expr {$south_strip + $large_height + $middle_band_min + $small_height + $large_height}]

@@ -83,7 +83,7 @@ foreach column {0 1} orientation {MY R0} {
 
 # Lane row above the south strip
 # Each lane's LAG-member macro (MY) and DF macro (R0) face each other across
-# its channel, and lane 1 stands back to back with lane 0. Lane 1's DF macro
+# its channel, and lane 1 stands back to back with lane 0, lane_gap apart. Lane 1's DF macro
 # is set from the east edge, so that channel takes the rounding.
 set lane_y [expr {$core_y0 + $south_strip}]
 set lane_channels {}
@@ -101,7 +101,7 @@ foreach lane {0 1} {
   set x [snap $x $site_width $core_x0 down]
   put_macro $df $x $lane_y R0
   lappend lane_channels [list $channel_x0 $x]
-  set x [snap [expr {$x + [macro_width $df]}] $site_width $core_x0 up]
+  set x [snap [expr {$x + [macro_width $df] + $lane_gap}] $site_width $core_x0 up]
 }
 
 # Placement halos

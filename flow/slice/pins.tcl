@@ -24,4 +24,15 @@ foreach port [all_outputs] {
 }
 set_io_pin_constraint -pin_names $north_pins -region top:*
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.2
+# The M5 straps run out to the north and south edges, so pins on M5 keep
+# clear of each pair with room for the end-of-line rule.
+set strap_clearance 0.12
+set excluded {}
+for {set x [expr {$m5_strap_offset - $m5_strap_width / 2 - $strap_clearance}]} {$x < $core_x1 - $core_x0} {set x [expr {$x + $strap_pitch}]} {
+  set x1 [expr {$x + 2 * $m5_strap_width + $m5_strap_spacing + 2 * $strap_clearance}]
+  foreach edge {top bottom} {
+    lappend excluded -exclude $edge:[format %.3f [expr {max(0, $x)}]]-[format %.3f $x1]
+  }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.2 {*}$excluded

@@ -27,7 +27,8 @@ connect_scan_enable scan_en $flops
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
-# Repair and legalization
+# Port buffers, repair and legalization
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

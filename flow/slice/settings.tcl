@@ -3,9 +3,12 @@
 # Floorplan
 set utilization 0.52
 set channel_width 14.0
+# The two lanes' macros stand back to back, and their M4 supply pins at the
+# shared edge break spacing unless the macros stand apart.
+set lane_gap 0.54
 set side_margin 1.0
-set south_strip 16.0
-set middle_band_min 24.0
+set south_strip 6.48
+set middle_band_min 12.0
 set core_space 0.0
 set tap_distance 25
 
@@ -18,6 +21,15 @@ set group_pattern {*group*}
 set list_pattern {*list*}
 set member_pattern {*member*}
 set df_pattern {*df*}
+
+# Supply straps
+set strap_pitch 5.4
+set m5_strap_offset 0.3
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m6_strap_offset 0.513
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
 
 # Pins and layers
 set pin_layer_vertical M5
@@ -32,3 +44,23 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL
 
 # Reports
 set report_paths 20
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set macro_clock_pin clk
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Timing repair, in ps
+# The memories ask 50 ps of hold at every pin, and the top sees the slice's
+# hold some ps worse than the slice alone, so hold repair keeps 25 ps in hand.
+set setup_margin 5
+set hold_margin 25
+
+# Routing
+# M6 keeps more of its tracks: its supply straps already take a share, and
+# at 0.25 global routing ends with one edge over.
+set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
