@@ -24,11 +24,49 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 include flow/slice.mk
 -include flow/top.mk
 
-.PHONY: all ci clean FORCE
-all: place-slice
+-include scripts/checks.mk
 
-# The flow through global placement and the proof of its netlist
-ci: place-slice equiv-slice
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench bench-top bench-slice mutants mutants-top mutants-slice early ci-layout signoff clean FORCE
+all: gds-slice gds-top
+
+# Testbench on the RTL, as the sign-off runs it, at both levels
+bench: bench-top bench-slice
+bench-top:
+	$(SIGNOFF) run signoff/mre_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+bench-slice:
+	$(SIGNOFF) run signoff/mre_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_slice
+
+# Mutants of the RTL against the testbench
+mutants: mutants-top mutants-slice
+mutants-top:
+	$(SIGNOFF) run signoff/mre_top.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+mutants-slice:
+	$(SIGNOFF) run signoff/mre_slice.toml --only mutants --out $(SIGNOFF_OUT)/mutants_slice
+
+# The slice through placement, views of the placed slice, and the top placed on them
+ci-layout: place-slice
+	$(MAKE) views-slice SLICE_VIEW_SOURCE=3_place
+	$(MAKE) place-top
+
+# Constraints and taps before routing: both levels on their placed layouts
+early: ci-layout
+	$(SIGNOFF) run signoff/mre_slice.toml --early $(SLICE_OUT)/3_place.def --out $(SIGNOFF_OUT)/early_slice
+	$(SIGNOFF) run signoff/mre_top.toml --early $(TOP_OUT)/3_place.def --out $(SIGNOFF_OUT)/early_top
+
+# What every change must pass; the sign-off runs and the layout go side by side
+ci: bench mutants ci-layout equiv-slice early
+	$(MAKE) ci-checks
+	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
+
+# Every level to GDS, the whole sign-off of each, and the project's own checks
+signoff: gds-slice views-slice gds-top
+	$(SIGNOFF) run signoff/mre_slice.toml --out $(SIGNOFF_OUT)/mre_slice
+	$(SIGNOFF) run signoff/mre_top.toml --out $(SIGNOFF_OUT)/mre_top
+	$(MAKE) checks LEVEL=slice
+	$(MAKE) checks LEVEL=top
 
 clean: $(CLEAN_TARGETS)
 
