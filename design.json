@@ -53,6 +53,8 @@
     "top": "mre_tb",
     "files": [
       "model/mre_model_pkg.sv",
+      "tb/mre_tb_if.sv",
+      "tb/mre_bench_pkg.sv",
       "tb/mre_tb.sv"
     ],
     "inc": [],
@@ -72,7 +74,8 @@
   "model": "model/mre_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mre_slice"
   ],
   "platform": "asap7",
   "flow": {

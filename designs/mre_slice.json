@@ -41,6 +41,8 @@
       "rtl/top/mre_table_cmd.sv",
       "rtl/top/mre_top.sv",
       "model/mre_model_pkg.sv",
+      "tb/mre_tb_if.sv",
+      "tb/mre_bench_pkg.sv",
       "tb/mre_tb.sv"
     ],
     "inc": [],
