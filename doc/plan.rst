@@ -599,7 +599,23 @@ lanes by the bound under Throughput.
 Measured sizes
 --------------
 
-The figures in this document are the plan's estimates. The measured cell
-counts, areas, utilization, outline and stage slacks come from the first
-synthesis and placement runs, whose records are kept in ``runs/``, and will be
-entered here with the run that produced each.
+The estimates above assumed about 22,000 cells a slice. The first synthesis
+(run ``s01``) gave 11,010 cells and 3,268 registers a slice and 2,466 cells in
+the top, about half and a fifth of the estimates, with no logic added to reach
+a size. Two lanes stay (run ``s01`` compares one, two and three).
+
+================================ ============== ==================================
+Size                             Measured       Run
+================================ ============== ==================================
+Slice standard cells, synthesis  1,746 um2      ``s01``
+Slice macros                     9,831 um2      ``s03``
+Slice outline                    97.47 x 228.69 ``s03``
+Slice utilization, floorplan     52.0%          ``s03``
+Slice utilization, routed        55.8%          ``s03`` (17,025 placed cells)
+South output strip, middle band  8 um, 12 um    ``s03``
+================================ ============== ==================================
+
+Because the cells take less area than planned, the macro stack sets the slice
+height. At 52% the slice is 228.69 um tall instead of 256 um, so eight slices
+with 8 um channels give an outline of 3.37:1. The channels carry no logic, so
+they were cut to 4 um, which brings the block to about 3.25:1 (run ``t02``).
