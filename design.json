@@ -67,7 +67,8 @@
       "+test=ready +seed=2",
       "+test=resets +seed=1",
       "+test=tables",
-      "+test=stop"
+      "+test=stop",
+      "+test=readback"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,7 +55,8 @@
       "+test=ready +seed=2",
       "+test=resets +seed=1",
       "+test=tables",
-      "+test=stop"
+      "+test=stop",
+      "+test=readback"
     ],
     "instance": "dut.u_slice_0"
   },
