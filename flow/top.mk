@@ -4,7 +4,7 @@ TOP_OUT := build/top
 TOP_RTL ?= rtl/mre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= constraints/mre_top_flow.sdc
 TOP_SDC_SOURCED := $(filter-out $(TOP_SDC),$(sort $(wildcard constraints/mre_top_*.sdc)))
-TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,slice_lef.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl regions.tcl settings.tcl) \
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,floorplan.tcl pins.tcl bands.tcl pdn.tcl regions.tcl settings.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
 TOP_PLACE_SCRIPTS := $(addprefix flow/top/,place.tcl report.tcl settings.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_stitch.tcl)
@@ -15,7 +15,6 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mre_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ff.lib
 TOP_SLICE_GDS ?= build/slice/6_final.gds
-TOP_SLICE_ABSTRACT := $(TOP_OUT)/slice/mre_slice.lef
 
 # The top runs beside the slice, so it takes fewer threads.
 TOP_THREADS ?= 4
@@ -23,7 +22,7 @@ TOP_THREADS ?= 4
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=mre_top \
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) \
-	SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
+	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
@@ -42,7 +41,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_THREADS))
 
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_ABSTRACT) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)
@@ -56,7 +55,6 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth
 # Floorplan, slices, pins, taps, grid and scan swap
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/stamps/floorplan
 	@mkdir -p $(TOP_OUT)/logs
-	tclsh flow/top/slice_lef.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_ABSTRACT)
 	$(top_env) $(call pnr,flow/top/floorplan.tcl) 2>&1 | tee $(TOP_OUT)/logs/2_floorplan.log
 
 # Placement, scan stitching, repair and reports
@@ -65,7 +63,7 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/stamps/place
 	$(top_env) $(call pnr,flow/top/place.tcl) 2>&1 | tee $(TOP_OUT)/logs/3_place.log
 
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 		PICTURE_DEF=$(TOP_OUT)/3_place.def PICTURE_FILE=$@ \
 		$(OPENROAD) -exit flow/top/picture.tcl > $(TOP_OUT)/logs/3_place_picture.log 2>&1
 
@@ -81,7 +79,7 @@ TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top/report.tcl
 
 cts-top: $(TOP_OUT)/4_cts.odb
 route-top: $(TOP_OUT)/5_route.odb
-final-top: $(TOP_OUT)/6_final.def
+final-top: $(TOP_OUT)/6_final.def $(addprefix $(TOP_OUT)/6_final_balance_,ss.rpt tt.rpt ff.rpt)
 gds-top: $(TOP_OUT)/6_final.gds
 pictures-top: $(TOP_OUT)/6_final.png
 
@@ -94,12 +92,18 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_ROUTE_SCRIPTS)
 $(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/top/final.tcl
 	$(top_env) $(call pnr,flow/top/final.tcl) 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
+# Clock balance and timing at each corner, one corner a session as sign-off times them
+TOP_LATENCY_SCRIPTS := constraints/mre_top_func.sdc flow/top/latency.tcl flow/top/report.tcl flow/top/settings.tcl flow/common/corners.tcl
+$(TOP_OUT)/6_final_balance_%.rpt: $(TOP_OUT)/6_final.def $(TOP_LATENCY_SCRIPTS)
+	$(top_env) SDC_FILE=$(abspath constraints/mre_top_func.sdc) LATENCY_CORNER=$(shell echo $* | tr a-z A-Z) SLICE_CORNER_LIB=$(abspath $(TOP_SLICE_VIEWS)/mre_slice_$*.lib) \
+		$(call pnr,flow/top/latency.tcl) > $(TOP_OUT)/logs/6_balance_$*.log 2>&1
+
 # The slice's own GDS goes in once its flow has written it.
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def flow/top/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_OUT)/6_final.def -rd out=$@ \
-		-rd slice_lef=$(TOP_SLICE_ABSTRACT) -rd slice_gds=$(TOP_SLICE_GDS) 2>&1 | tee $(TOP_OUT)/logs/6_gds.log
+		-rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) 2>&1 | tee $(TOP_OUT)/logs/6_gds.log
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_ABSTRACT)) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 		PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE_FILE=$@ PICTURE_ZOOM_FILE=$(TOP_OUT)/6_final_channel.png \
 		$(OPENROAD) -exit flow/top/picture.tcl > $(TOP_OUT)/logs/6_picture.log 2>&1

@@ -60,15 +60,21 @@ proc trunk_buffer {name x y {cell ""}} {
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set master [$inst getMaster]
-  set x [expr {$x - [$master getWidth] / 2}]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  set site [[$master getSite] getWidth]
+  set row [[$master getSite] getHeight]
+  set x [expr {round(($x - [$master getWidth] / 2) / double($site)) * $site}]
+  set y [expr {round($y / double($row)) * $row}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
 }
 
-proc drive {inst net_name loads} {
+# A net takes its driver's name with _out added. Sign-off's timer left the
+# loads of nets that share a name with an instance without parasitics, which
+# cut the trunk to a slice clock pin from 313 to 112 ps.
+proc drive {inst loads} {
   global block
-  set net [odb::dbNet_create $block $net_name]
+  set net [odb::dbNet_create $block "[$inst getName]_out"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach load $loads {
@@ -84,7 +90,7 @@ for {set pair 0} {$pair < $slice_count / 2} {incr pair} {
   set pins [lrange $slice_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set x [expr {([iterm_x [lindex $pins 0]] + [iterm_x [lindex $pins 1]]) / 2}]
   set inst [trunk_buffer clk_trunk_pair_$pair $x $trunk_y]
-  drive $inst clk_trunk_pair_$pair $pins
+  drive $inst $pins
   lappend pair_buffers [list $x $inst]
 }
 
@@ -93,37 +99,61 @@ for {set half 0} {$half < 2} {incr half} {
   set pairs [lrange $pair_buffers [expr {2 * $half}] [expr {2 * $half + 1}]]
   set x [expr {([lindex $pairs 0 0] + [lindex $pairs 1 0]) / 2}]
   set inst [trunk_buffer clk_trunk_half_$half $x $trunk_y]
-  drive $inst clk_trunk_half_$half [lmap item $pairs {[lindex $item 1] findITerm A}]
+  drive $inst [lmap item $pairs {[lindex $item 1] findITerm A}]
   lappend half_buffers [list $x $inst]
 }
 
 # The root stands at the middle of the halves, right under the clk pin.
 set root_x [expr {([lindex $half_buffers 0 0] + [lindex $half_buffers 1 0]) / 2}]
 set root [trunk_buffer clk_trunk_root $root_x $trunk_y]
-set root_net [drive $root clk_trunk_root [lmap item $half_buffers {[lindex $item 1] findITerm A}]]
+set root_net [drive $root [lmap item $half_buffers {[lindex $item 1] findITerm A}]]
 [$root findITerm A] connect $clock_net
 
-# The top's own registers and clock gates hang on one tap beside the root.
-set tap [trunk_buffer clk_own_tap $root_x [expr {$trunk_y + 2 * [[$root getMaster] getHeight]}]]
-[$tap findITerm A] connect $root_net
-set tap_net [drive $tap clk_own_tap $own_sinks]
+# Own taps
+# The top's own registers and clock gates hang on four taps, one beside each
+# pair buffer, fed from that buffer's input, and each takes the sinks nearest
+# to it. The long trunk wires up to there are then shared with the slices, and
+# only the pair stage and the slice's tree stand against the tap's tree.
+set taps {}
+set tap_nets {}
+foreach item $pair_buffers {
+  lassign $item x pair_buffer
+  set tap [trunk_buffer "[$pair_buffer getName]_tap" $x [expr {$trunk_y + 2 * [[$pair_buffer getMaster] getHeight]}]]
+  [$tap findITerm A] connect [[$pair_buffer findITerm A] getNet]
+  lappend taps $tap
+}
+set tap_sinks [lrepeat [llength $taps] {}]
+foreach iterm $own_sinks {
+  set nearest 0
+  for {set pair 1} {$pair < [llength $pair_buffers]} {incr pair} {
+    if {abs([iterm_x $iterm] - [lindex $pair_buffers $pair 0]) < abs([iterm_x $iterm] - [lindex $pair_buffers $nearest 0])} {
+      set nearest $pair
+    }
+  }
+  lset tap_sinks $nearest [concat [lindex $tap_sinks $nearest] [list $iterm]]
+}
+foreach tap $taps sinks $tap_sinks {
+  lappend tap_nets [drive $tap $sinks]
+}
 
-puts [format "trunk: root at %.2f um, halves at %.2f and %.2f um, pairs at %s um, %d own sinks on the tap" \
+puts [format "trunk: root at %.2f um, halves at %.2f and %.2f um, pairs at %s um, own sinks on the taps %s" \
   [expr {$root_x / double($dbu)}] [expr {[lindex $half_buffers 0 0] / double($dbu)}] \
   [expr {[lindex $half_buffers 1 0] / double($dbu)}] \
   [join [lmap item $pair_buffers {format %.2f [expr {[lindex $item 0] / double($dbu)}]}] " "] \
-  [llength $own_sinks]]
+  [join [lmap sinks $tap_sinks {llength $sinks}] " "]]
 
-# Trunk and tap cells stay where they are set, apart from legalization.
-detailed_placement
-foreach inst [concat [list $root $tap] [lmap item [concat $half_buffers $pair_buffers] {lindex $item 1}]] {
+# Trunk and tap cells stay where they are set, on the site grid. Left to
+# legalization, the root and the half buffers moved 18 um into reserved
+# bands, where no M7 strap feeds the rails, and the drop there reached 1.6%.
+foreach inst [concat [list $root] $taps [lmap item [concat $half_buffers $pair_buffers] {lindex $item 1}]] {
   $inst setPlacementStatus FIRM
 }
+detailed_placement
 
-# Trees below the tap, behind the clock gates and on reg_clk
+# Trees below the taps, behind the clock gates and on reg_clk
 # Nets behind the gates are named, since with -clk_nets a gated net gets a
 # tree only when it is listed.
-set tree_nets [list clk_own_tap [[[$block findBTerm reg_clk] getNet] getName]]
+set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [[[$block findBTerm reg_clk] getNet] getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -190,77 +220,88 @@ proc mean_of {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Gates move up through buffers whose names match one of the patterns.
+proc move_gates {patterns} {
+  global gates tap_nets
+  set gated {}
+  foreach gate $gates {
+    foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set ungated {}
+  foreach pin [concat {*}[lmap net $tap_nets {clock_sinks $net}]] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {![string match ICG* $master] && ![dict exists $gated [get_full_name $pin]]} {
+      lappend ungated $pin
+    }
+  }
+  estimate_parasitics -placement
+  set ungated_mean [mean_of $ungated]
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set gap [expr {[mean_of $sinks] - $ungated_mean}]
+    set moves 0
+    while {$gap > 0} {
+      set net [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set known 0
+      foreach pattern $patterns {
+        if {$driver ne "" && [string match $pattern [$driver getName]]} {
+          set known 1
+        }
+      }
+      if {!$known} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      estimate_parasitics -placement
+      set moved_gap [expr {[mean_of $sinks] - $ungated_mean}]
+      if {abs($moved_gap) >= abs($gap)} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set gap $moved_gap
+      incr moves
+    }
+    puts [format "gate %s: %d sinks, %d moves up, %.1f ps from the ungated mean" [$gate getName] [llength $sinks] $moves $gap]
+  }
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-set gated {}
-foreach gate $gates {
-  foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
-    dict set gated [get_full_name $pin] 1
-  }
-}
-set ungated {}
-foreach pin [clock_sinks $tap_net] {
-  set master [get_property [get_property $pin instance] ref_name]
-  if {![string match ICG* $master] && ![dict exists $gated [get_full_name $pin]]} {
-    lappend ungated $pin
-  }
-}
-estimate_parasitics -placement
-set ungated_mean [mean_of $ungated]
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-  set gap [expr {[mean_of $sinks] - $ungated_mean}]
-  set moves 0
-  while {$gap > 0} {
-    set net [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
-      break
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    estimate_parasitics -placement
-    set moved_gap [expr {[mean_of $sinks] - $ungated_mean}]
-    if {abs($moved_gap) >= abs($gap)} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-      estimate_parasitics -placement
-      break
-    }
-    set gap $moved_gap
-    incr moves
-  }
-  puts [format "gate %s: %d sinks, %d moves up, %.1f ps from the ungated mean" [$gate getName] [llength $sinks] $moves $gap]
-}
+move_gates {clkbuf*}
 
 # Balance
-# The slices' registers see the trunk plus the insertion delay that the slice
-# view gives. The top's registers see the tap and its tree. The shorter side
-# gets delay buffers until the two means are within half a stage.
+# The slices' registers see the trunk plus the slice's own mean clock
+# arrival at its port registers. The top's registers see their tap and its
+# tree. The shorter side gets delay buffers until the two means are within
+# half a stage.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Insertion delay of the slice view from its clock pin to its registers, late,
-# at the slew that the trunk brings to that pin
-proc slice_insertion {slew} {
-  set file [open $::env(SLICE_LIB)]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(([A-Za-z0-9_]+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    fail_flow "the slice view has no max_clock_tree_path on clk"
+# Delay of one of the slice view's clock tree paths at a slew
+proc clock_tree_path {text timing_type slew} {
+  set pattern "timing_type : $timing_type;"
+  append pattern {\s*cell_rise\(([A-Za-z0-9_]+)\)\s*\{\s*values\("([^"]+)"\)}
+  if {![regexp $pattern $text -> template values]} {
+    fail_flow "the slice view has no $timing_type on clk"
   }
   set values [split $values ,]
   if {$template eq "scalar"} {
@@ -293,66 +334,126 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc own_register_pins {} {
+# Register clock pins below a tap, through its buffers and clock gates
+proc registers_below {net} {
   set pins {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
-      lappend pins $pin
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
     }
   }
   return $pins
 }
 
-set slice_clock_pins [lmap iterm $slice_pins {get_pins "[[$iterm getInst] getName]/clk"}]
-set own_pins [own_register_pins]
-set stage 0
-set step $balance_step
-set last_gap ""
-while 1 {
-  estimate_parasitics -placement
-  set slew 0.0
-  foreach pin $slice_clock_pins {
-    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-  }
-  set insertion [slice_insertion $slew]
-  set slice_side [expr {[mean_arrival $slice_clock_pins] + $insertion}]
-  set own_side [mean_arrival $own_pins]
-  set gap [expr {$slice_side - $own_side}]
-  puts [format "balance: slice registers %.1f ps (insertion %.1f), own registers %.1f ps, gap %.1f ps, %d stages" \
-    $slice_side $insertion $own_side $gap $stage]
-  if {$last_gap ne "" && abs($last_gap - $gap) > 1.0} {
-    set step [expr {abs($last_gap - $gap) / $added}]
-  }
-  if {abs($gap) <= 0.5 * $step || $stage >= $balance_stages} {
-    break
-  }
-
-  # The shorter side gets more stages ahead of its first buffer: one at
-  # first, then as many as the delay of the last ones says.
-  set added [expr {max(1, min($balance_stages - $stage, int(abs($gap) / $step)))}]
-  if {$last_gap eq ""} {
-    set added 1
-  }
-  if {$gap > 0} {
-    set late [list [$tap findITerm A]]
-  } else {
-    set late [list [[lindex $half_buffers 0 1] findITerm A] [[lindex $half_buffers 1 1] findITerm A]]
-  }
-  set x [lindex [[[lindex $late 0] getInst] getLocation] 0]
-  for {set count 0} {$count < $added} {incr count} {
-    set name clk_balance_$stage
-    set inst [trunk_buffer $name $x [expr {$trunk_y + 4 * [[$root getMaster] getHeight]}] $balance_cell]
-    [$inst findITerm A] connect [[lindex $late 0] getNet]
-    drive $inst $name $late
-    set late [list [$inst findITerm A]]
-    incr stage
-  }
-  detailed_placement
-  set last_gap $gap
+# Each pair of slices is balanced against its own tap. A late tap gets
+# stages ahead of the pair buffer, an early one ahead of the tap.
+set insertion [dict get $slice_clock_arrival SS]
+set file [open $::env(SLICE_LIB)]
+set slice_view [read $file]
+close $file
+set stages [dict create]
+set own_registers [dict create]
+set pair_clock_pins [dict create]
+for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
+  dict set stages $pair 0
+  dict set own_registers $pair [registers_below [lindex $tap_nets $pair]]
+  dict set pair_clock_pins $pair [lmap iterm [lrange $slice_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    get_pins "[[$iterm getInst] getName]/clk"
+  }]
 }
+
+proc pair_gap {pair} {
+  global insertion own_registers pair_clock_pins
+  set slice_side [expr {[mean_arrival [dict get $pair_clock_pins $pair]] + $insertion}]
+  set own_side [mean_arrival [dict get $own_registers $pair]]
+  return [list $slice_side $own_side [expr {$slice_side - $own_side}]]
+}
+
+proc balance_pair {pair} {
+  global pair_buffers taps stages trunk_y root balance_cell balance_step balance_stages
+  set pair_buffer [lindex $pair_buffers $pair 1]
+  set tap [lindex $taps $pair]
+  set stage [dict get $stages $pair]
+  set step $balance_step
+  set last_gap ""
+  while 1 {
+    estimate_parasitics -placement
+    lassign [pair_gap $pair] slice_side own_side gap
+    puts [format "balance pair %d: slice registers %.1f ps, own registers %.1f ps, gap %.1f ps, %d stages" \
+      $pair $slice_side $own_side $gap $stage]
+    if {$last_gap ne "" && abs($last_gap - $gap) > 1.0} {
+      set step [expr {abs($last_gap - $gap) / $added}]
+    }
+    if {abs($gap) <= 0.5 * $step || $stage >= $balance_stages} {
+      break
+    }
+
+    # One stage at first, then as many as the delay of the last ones says
+    set added [expr {max(1, min($balance_stages - $stage, int(abs($gap) / $step)))}]
+    if {$last_gap eq ""} {
+      set added 1
+    }
+    set late [expr {$gap > 0 ? [$tap findITerm A] : [$pair_buffer findITerm A]}]
+    set x [lindex [[$late getInst] getLocation] 0]
+    for {set count 0} {$count < $added} {incr count} {
+      set inst [trunk_buffer clk_balance_${pair}_$stage $x [expr {$trunk_y + 4 * [[$root getMaster] getHeight]}] $balance_cell]
+      [$inst findITerm A] connect [$late getNet]
+      drive $inst [list $late]
+      set late [$inst findITerm A]
+      incr stage
+    }
+    detailed_placement
+    set last_gap $gap
+  }
+  dict set stages $pair $stage
+}
+
+# The figure must lie within the view's clock tree paths at the slew that
+# the trunk brings to the slice pins, or it is stale.
+estimate_parasitics -placement
+set slew 0.0
+foreach pin [concat {*}[dict values $pair_clock_pins]] {
+  set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+}
+set earliest [clock_tree_path $slice_view min_clock_tree_path $slew]
+set latest [clock_tree_path $slice_view max_clock_tree_path $slew]
+if {$insertion < $earliest || $insertion > $latest} {
+  fail_flow [format "slice clock arrival %.1f ps lies outside the view's clock tree paths (%.1f to %.1f ps)" $insertion $earliest $latest]
+}
+
+for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
+  balance_pair $pair
+}
+
+# A gate whose registers still end late, such as one whose registers spread
+# over a wide part of the strip, moves further up, past the balance stages of
+# its tap, and the pairs are balanced again.
+move_gates {clkbuf* clk_balance_* *_tap}
+for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
+  balance_pair $pair
+}
+
 set balance_file [open $results/4_cts_balance.rpt w]
-puts $balance_file [format "slice_insertion_ps %.1f\nslice_registers_ps %.1f\nown_registers_ps %.1f\ngap_ps %.1f\nstages %d" \
-  $insertion $slice_side $own_side $gap $stage]
+estimate_parasitics -placement
+for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
+  lassign [pair_gap $pair] slice_side own_side gap
+  puts $balance_file [format "pair %d slice_registers_ps %.1f own_registers_ps %.1f gap_ps %.1f stages %d" \
+    $pair $slice_side $own_side $gap [dict get $stages $pair]]
+}
 close $balance_file
 
 # Repair with the tree in place, both corners loaded

@@ -19,6 +19,19 @@ global_connect
 check_supplies
 check_legal
 
+# Sign-off's timer leaves the loads of a net that shares its name with an
+# instance without parasitics, so no net may.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    fail_flow "net [$net getName] shares its name with an instance"
+  }
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $results/6_final.odb
@@ -35,7 +48,6 @@ set stage_name 6_final
 source $flow_dir/top/report.tcl
 
 # Reserved M7 bands: wires and vias of every net that reach into them
-set block [ord::get_db_block]
 set band_layer [[ord::get_db_tech] findLayer $reserved_layer]
 set bands {}
 foreach obstruction [$block getObstructions] {

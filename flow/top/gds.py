@@ -51,10 +51,15 @@ for cell in list(layout.each_cell()):
     base = layout.cell(name.split("$")[0])
     if base is None:
         continue
-    for parent in list(cell.each_parent_inst()):
-        instance = parent.inst()
-        instance.cell_index = base.cell_index()
-    layout.prune_cell(cell.cell_index(), -1)
+    # Repoint the live instances; a copy from each_parent_inst changes nothing,
+    # and pruning the cell then drops every instance of it
+    parents = {parent.parent_cell_index() for parent in cell.each_parent_inst()}
+    for parent_index in parents:
+        parent_cell = layout.cell(parent_index)
+        instances = [inst for inst in parent_cell.each_inst() if inst.cell_index == cell.cell_index()]
+        for inst in instances:
+            inst.cell_index = base.cell_index()
+    layout.delete_cell(cell.cell_index())
     merged += 1
 
 # Every instance must have a layout: an empty cell means a missing GDS. The

@@ -11,7 +11,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset [expr {0.25 * $strap_pitch}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $strap_cut_pitch
 
 # The slices bring their supply up to M6 straps, which the M7 straps cross.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]

@@ -41,7 +41,7 @@ set timing_file [open ${prefix}_timing.rpt w]
 foreach corner $corners {
   lassign [corner_slack $corner max] setup_worst setup_total
   lassign [corner_slack $corner min] hold_worst hold_total
-  set label [expr {$corner eq "" ? "slow" : $corner}]
+  set label [expr {$corner ne "" ? $corner : [info exists corner_label] ? $corner_label : "slow"}]
   puts $timing_file [format "%s setup_wns %s setup_tns %.1f hold_wns %s hold_tns %.1f" \
     $label $setup_worst $setup_total $hold_worst $hold_total]
   puts [format "timing %s %s: setup worst %s total %.1f, hold worst %s total %.1f" \

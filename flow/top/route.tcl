@@ -22,6 +22,9 @@ set_dont_use $repair_dont_use
 # layer setting is needed to keep them free.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach layer $horizontal_layers {
+  set_global_routing_layer_adjustment $layer $route_adjustment_horizontal
+}
 global_route -congestion_iterations 100 -congestion_report_file $results/5_global_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

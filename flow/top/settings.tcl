@@ -3,10 +3,15 @@
 # Floorplan
 set slice_master mre_slice
 set slice_count 8
-set channel_width 8.0
+# Channels carry no logic and no rows. With slices at 52% utilization 228.7 um
+# tall, 8 um channels gave an outline of 3.37:1; 4 um bring it to about 3.25:1.
+set channel_width 4.0
 set edge_margin 4.0
 set south_margin 2.16
-set north_strip 20.25
+# The strip carries the spine and the read returns on M2, M4 and M6 only,
+# since M3, M5 and M7 run north to south. At 20.25 um its horizontal edges
+# overflowed at global route while its vertical layers stayed under 4% used.
+set north_strip 29.70
 set slice_halo 0.54
 set tap_distance 25
 
@@ -15,8 +20,9 @@ set tap_distance 25
 set slice_step 0.432
 
 # Regions in the north strip, widths in um
+# At 60 um the west spine region overflowed global routing at its east edge.
 set intake_span 80.0
-set spine_span 60.0
+set spine_span 80.0
 set register_span 60.0
 
 # Reserved M7 bands, one over the middle of each slice, a third of the tracks in all
@@ -47,18 +53,30 @@ set report_paths 20
 
 # Clock tree
 # The trunk runs 3 um above the slices' north edge, where their clock pins are.
-set trunk_cell BUFx16f_ASAP7_75t_R
+# Every clock buffer is LVT, as in the slice's tree, so that the top's
+# registers track the slices' across corners. With RVT buffers the top's
+# registers came 18 ps early at SS and 65 ps early at FF after balancing.
+set trunk_cell BUFx16f_ASAP7_75t_L
 set trunk_offset 3.0
-set tree_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set leaf_cell BUFx4_ASAP7_75t_R
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_cell BUFx4_ASAP7_75t_L
 set tree_max_skew 20
-set balance_cell BUFx4_ASAP7_75t_R
+set balance_cell BUFx4_ASAP7_75t_L
+# Mean clock arrival at the slice's port registers from its clock pin, in ps,
+# from the slice's sign-off run on the views in use. The trunk is balanced on
+# the slow figure and the others are checked after routing.
+set slice_clock_arrival {SS 262.7 TT 193.8 FF 156.3}
 set balance_step 15.0
 set balance_stages 48
 set hold_margin 5
 
 # Routing
+# The horizontal layers keep a smaller reserve. With 25% the last edges over
+# it, one track each, lay where the west spine region's wires leave it to the
+# east, all within the raw capacity, and detailed routing closed clean.
 set route_adjustment 0.25
+set route_adjustment_horizontal 0.20
+set horizontal_layers {M2 M4 M6}
 set route_end_iteration 64
 # Every threshold voltage needs its own fill, since rows take the implant of their neighbours.
 set fill_cells {}
