@@ -32,12 +32,12 @@ SIGNOFF_OUT := build/signoff
 .PHONY: all ci bench bench-top bench-slice mutants mutants-top mutants-slice early ci-layout signoff clean FORCE
 all: gds-slice gds-top
 
-# Testbench on the RTL, as the sign-off runs it, at both levels
+# Testbench and coverage on the RTL, as the sign-off runs them, at both levels
 bench: bench-top bench-slice
 bench-top:
-	$(SIGNOFF) run signoff/mre_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/mre_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
 bench-slice:
-	$(SIGNOFF) run signoff/mre_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_slice
+	$(SIGNOFF) run signoff/mre_slice.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_slice
 
 # Mutants of the RTL against the testbench
 mutants: mutants-top mutants-slice

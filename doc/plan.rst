@@ -619,3 +619,28 @@ Because the cells take less area than planned, the macro stack sets the slice
 height. At 52% the slice is 228.69 um tall instead of 256 um, so eight slices
 with 8 um channels give an outline of 3.37:1. The channels carry no logic, so
 they were cut to 4 um, which brings the block to about 3.25:1 (run ``t02``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``27dafbb``, the last change to ``rtl/`` and
+``models/``. From there on an RTL change needs a reason from a report, a
+review or a failing test, and line and branch coverage run in CI (99.7% of
+lines and 98.7% of branches at the top, 100% of both in the slice, run
+``b02``). The figures of the frozen design, from runs ``s03`` and ``t02``:
+
+=============================================== =====================
+Size                                            Value
+=============================================== =====================
+Slice standard-cell area at synthesis           1,746 um2
+Slice macro area (eight SRAMs)                  9,831 um2
+Slice core at 52% utilization                   97.47 x 228.69 um
+                                                (22,290 um2)
+Channels between slices                         4.05 um
+North strip                                     29.70 um
+South margin                                    2.16 um
+Die of the block                                816.75 x 260.55 um
+                                                (212,804 um2, 3.13:1)
+=============================================== =====================
+
+The die area is the figure for the locked limit ``die_area_um2``.

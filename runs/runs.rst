@@ -1,0 +1,27 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at the slow corner (SS)
+unless the stage says otherwise; hold is the worst over the corners timed.
+Overflow is the global router's count of gcell edges over capacity at the end
+of global routing. DRC is the router's count after detailed routing. Area is
+the standard-cell area without the macros.
+
+====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
+Run    Commit    Stage reached         WNS       TNS        Hold      Overflow   DRC    Area (um2)   Record
+====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
+s01    ff85164   slice and top         n/a       n/a        n/a       n/a        n/a    1,746 slice  ``s01_lane_count``
+                 synthesis
+s02a   (before   slice placement       -159.2    -13,271    n/a       0          n/a    n/a          ``s02_slice_place``
+       27dafbb)
+s02b   (before   slice placement       -82.4     -6,930     n/a       0          n/a    n/a          ``s02_slice_place``
+       27dafbb)
+s02c   27dafbb   slice placement       -46.2     -2,351     n/a       0          n/a    2,188        ``s02_slice_place``
+s03    516d7ea   slice GDS, sign-off   +17.1     0          +19.8     0          0      2,513        ``s03_slice_signoff``
+b01    9d0394d   bench and mutants,    n/a       n/a        n/a       n/a        n/a    n/a          ``b01_bench_mutants``
+                 both levels
+t01    411a37c   top GDS (8 um         -177.7    n/a        -59.1     318 over   0      1,258 top    ``t01_top``
+                 channels)                                            reserve
+t02    see       top GDS, sign-off     see record                                                    ``t02_top_signoff``
+       record
+====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
