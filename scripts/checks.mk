@@ -42,15 +42,16 @@ define must_fail
 endef
 
 .PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad \
-	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad
+	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad \
+	check-ir-split check-ir-split-bad
 
 # In CI, the floorplan and scan targets of both levels on their placed layouts
 ci-checks:
 	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=slice SLICE_STAGE=3_place TOP_STAGE=3_place
 	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=top SLICE_STAGE=3_place TOP_STAGE=3_place
 
-checks: check-floorplan check-scan check-reset check-slvt check-timing check-clock-slew
-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad check-timing-bad check-clock-slew-bad
+checks: check-floorplan check-scan check-reset check-slvt check-timing check-clock-slew check-ir-split
+checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad check-timing-bad check-clock-slew-bad check-ir-split-bad
 
 # Floorplan and scan targets
 floorplan_args = --level $(LEVEL) --settings $(2) --platform $(PLATFORM_DIR) --def $(1) \
@@ -156,3 +157,13 @@ check-clock-slew-bad:
 .PHONY: bad-clock-slew-run
 bad-clock-slew-run:
 	$(call clock_slew_run,$(CHECKS_OUT)/bad/clock_slew_$(LEVEL),SPEF= CLOCK_SLEW_SDC=$(CASES)/clock_slew_limit.sdc)
+
+# IR drop of the two levels, from their whole sign-off reports
+IR_SLICE_REPORT ?= build/signoff/mre_slice/report.json
+IR_TOP_REPORT ?= build/signoff/mre_top/report.json
+
+check-ir-split:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_ir_split.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT)
+
+check-ir-split-bad:
+	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_ir_split.py --slice $(CASES)/ir_split_slice_over.json --top $(CASES)/ir_split_top_ok.json)
