@@ -6,10 +6,18 @@
      - Goal
      - Measured
      - Run, commit
+   * - Sign-off of the slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - ``s04``, 404fcfa
+   * - Sign-off of the top
+     - SIGNOFF PASS
+     - not signed off: port skew, IR drop, see ``signoff/pending``
+     - ``t02``, f27c945
    * - Core clock at SS, slice (setup / hold)
      - 1.0 ns, slack >= 0
      - +17.1 ps / +19.8 ps
-     - ``s03``, 516d7ea
+     - ``s04``, 404fcfa
    * - Core clock at SS, top (setup / hold)
      - 1.0 ns, slack >= 0
      - +25.2 ps / +9.2 ps
@@ -72,7 +80,11 @@
      - ``s03``
    * - Static IR drop, top
      - 0.8% of the 2%
-     - 1.72% (not met)
+     - 1.56% (not met)
+     - ``t02``
+   * - Port skew at the top's port registers
+     - at most 50 ps
+     - 61.1 ps (not met)
      - ``t02``
    * - Mutants caught, top / slice
      - 85% of 30, 70% of 20

@@ -22,6 +22,9 @@ b01    9d0394d   bench and mutants,    n/a       n/a        n/a       n/a       
                  both levels
 t01    411a37c   top GDS (8 um         -177.7    n/a        -59.1     318 over   0      1,258 top    ``t01_top``
                  channels)                                            reserve
-t02    see       top GDS, sign-off     see record                                                    ``t02_top_signoff``
-       record
+s04    404fcfa   slice whole sign-off  +17.1     0          +19.8     0          0      2,513        ``s03_slice_signoff``
+                 (SIGNOFF PASS)
+b02    8b33cbe   mutants, coverage     n/a       n/a        n/a       n/a        n/a    n/a          ``b02_mutants_coverage``
+t02    7c96ab6   top GDS, whole        +25.2     0          +9.2      8 over     0      1,135 top    ``t02_top_signoff``
+                 sign-off (f27c945)                                   reserve
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

@@ -82,3 +82,17 @@ must clear it before it compares; this is the testbench's to fix. The mutant
 survivors are listed under ``mutants/mutants.csv`` of the report and need
 better tests (link updates to every word of the remote-down vector, the
 group-table clear seen from a table with old contents, every handle bit).
+
+Run ``s04``
+-----------
+
+Commit ``404fcfa``: the same layout with the testbench that judges the
+register port only once the power-up reset has acted (commit ``e70d78d``) and
+the stale pending rows removed. ``signoff run signoff/mre_slice.toml`` (report
+in ``build/signoff/mre_slice_s04``, 31 min under load) ends::
+
+  PASS  gatesim      16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
