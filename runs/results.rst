@@ -20,11 +20,11 @@
      - ``s04``, 404fcfa
    * - Core clock at SS, top (setup / hold)
      - 1.0 ns, slack >= 0
-     - +25.2 ps / +9.2 ps
+     - +49.4 ps / +10.1 ps
      - ``t02``
    * - Shift mode, both levels
      - 100 MHz, slack >= 0
-     - slice +5.25 ns / +19.8 ps, top +247 ps / +9.2 ps
+     - slice +5.25 ns / +19.8 ps, top setup met / +10.1 ps
      - ``s03``, ``t02``
    * - Placed WNS at SS, slice
      - -50 ps or better
@@ -100,5 +100,5 @@
      - ``s03``, ``t02``
    * - Cells placed, whole block
      - about 188,000 (estimate)
-     - 8 x 17,025 + 10,705 = 146,905
+     - 8 x 17,025 + 11,496 = 147,696
      - ``s03``, ``t02``

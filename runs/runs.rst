@@ -25,6 +25,6 @@ t01    411a37c   top GDS (8 um         -177.7    n/a        -59.1     318 over  
 s04    404fcfa   slice whole sign-off  +17.1     0          +19.8     0          0      2,513        ``s03_slice_signoff``
                  (SIGNOFF PASS)
 b02    8b33cbe   mutants, coverage     n/a       n/a        n/a       n/a        n/a    n/a          ``b02_mutants_coverage``
-t02    7c96ab6   top GDS, whole        +25.2     0          +9.2      8 over     0      1,135 top    ``t02_top_signoff``
+t02    7c96ab6   top GDS, whole        +49.4     0          +10.1     8 over     0      1,216 top    ``t02_top_signoff``
                  sign-off (f27c945)                                   reserve
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

@@ -52,14 +52,20 @@ Sign-off
 
 ::
 
-  PASS  slack        42 of 42   setup +25 ps (SS), hold +9 ps (FF) in the previous layout
+  PASS  slack        42 of 42   setup +49.4 ps (SS), hold +10.1 ps (FF)
   PASS  electrical, crossings, equiv, rtl, structure, gatesim (16 of 16),
-        bench, coverage, lvs, routing, grid, macros, power, sdc, constrained
+        bench, coverage, lvs, routing, grid, macros, power, mutants, sdc,
+        constrained, exceptions, corners, parasitics, goals
   FAIL  clocks       port_skew/func/SS/clk 0.061085 ns (at most 0.05),
                      u_intake.link_lag[1] at 0.5633, mean 0.5022
+  FAIL  drc          rule/M3.S.6: 1 marker at (347.22, 230.87)
+  OPEN  ir           drop/VDD 1.48 %, drop/VSS 1.5583 % (at most 0.8)
   OPEN  placement    legal: the sign-off's check_placement stops on this core
+  OPEN  levels       read the slice's report from before run s04
+  SIGNOFF FAIL mre_top (not signed off): 24 passed
 
-The remaining lines of the report, and each failure with its figure, are in
+The top grid's via stacks to M7 now have the deck's cut pitch, which removed
+the 32,068 V6.S.1-2-3 markers of the run before. The remaining lines of the report, and each failure with its figure, are in
 ``signoff/pending``. The static IR drop at the top is over its share: the
 reserved M7 bands leave 34 um of M1 and M2 rail between M7 straps in the
 strip, so the strip needs a supply path across the bands below M7 (1.06% and
