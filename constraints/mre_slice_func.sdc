@@ -4,6 +4,10 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path transition limit (plan, Clocking: clock transition). One tree serves every mode, so every mode
+# holds the limit that the 1 ns functional period sets.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # Scan chains and clock-gate test enables are off in functional use
 set_case_analysis 0 [get_ports scan_en]
 

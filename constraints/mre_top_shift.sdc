@@ -8,6 +8,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# Clock-path transition limit (plan, Clocking: clock transition). One tree serves every mode, so every mode
+# holds the limit that the 1 ns functional period sets.
+set_max_transition 60 -clock_path [get_clocks {clk reg_clk}]
+
 # Every flop takes its scan input and every clock gate is open while shifting
 set_case_analysis 1 [get_ports scan_en]
 # The tester drives both resets straight from the pins

@@ -353,6 +353,22 @@ The intake registers and the sixteen sets of copy output registers must
 therefore be clocked close together, which the equal-length trunk and the same
 position of the output strip in every slice provide.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every mode's SDC at both levels limits the transition on clock paths to 60 ps
+(``set_max_transition -clock_path``). That is 6% of the 1 ns period. The
+register clock pins are characterized from 5 to 320 ps and the SRAM clock pin
+from 9 to 227 ps, so 60 ps keeps every clock pin in the lower quarter of its
+tables, where the clock-to-output delay moves little with the slew and the
+slow and fast corners track. The shift mode keeps the same limit, because it
+uses the same trees. The SRAM clock pin is the heaviest load on a tree (25 fF,
+about fifty register clock pins), so each SRAM gets its own ``BUFx12f`` beside
+the nearest register of its leaf. A ``BUFx4`` there gave 70.7 ps at the typical
+corner (run s04). The trees are built to meet the limit at the slow corner, and
+the project's clock slew check reads every pin of every tree at each corner and
+mode against the SDC's value.
+
 Floorplan
 ---------
 

@@ -51,7 +51,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set macro_clock_pin clk
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# Each memory clock pin loads 25 fF; a BUFx4 gave it 70.7 ps of slew at the typical corner (run s04), over
+# the clock-path limit of 60 ps, so each memory gets a BUFx12f of its own.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair, in ps
 # The memories ask 50 ps of hold at every pin, and the top sees the slice's
