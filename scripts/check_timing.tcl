@@ -1,6 +1,6 @@
 # Flat timing of the block in one mode: the top's netlist with every slice's
 # netlist and parasitics, at the slow and fast corners, and the partition budgets
-#   env: PLATFORM_DIR MODE TOP_NETLIST SLICE_NETLIST PARASITICS=spef|slice|none [TOP_SPEF SLICE_SPEF]
+#   env: PLATFORM_DIR MODE TOP_NETLIST SLICE_NETLIST PARASITICS=spef|slice|none [TOP_SPEF SLICE_SPEF] [TIMING_CASE_SDC] [REPORT_DIR]
 
 set failures {}
 proc fail {message} {
@@ -21,9 +21,13 @@ proc finish {} {
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
 set slices 8
-set period_ps 1000.0
 set inside_ps 400.0
 set outside_ps 600.0
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : ""}]
+if {$report_dir ne ""} {
+  file mkdir $report_dir
+  file delete $report_dir/${mode}_budgets.rpt
+}
 
 foreach name {TOP_NETLIST SLICE_NETLIST} {
   if {![file exists $::env($name)]} {
@@ -54,6 +58,24 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design mre_top
 
+# Constraints, first pass
+# The port budgets take no clock-tree reference yet. The loads and drivers are
+# set before the parasitics are read, because the timer times a load set after
+# them wrongly until they are read again.
+set sdc constraints/mre_top_$mode.sdc
+set case_sdc [expr {[info exists ::env(TIMING_CASE_SDC)] ? $::env(TIMING_CASE_SDC) : ""}]
+foreach file [concat [list $sdc] $case_sdc] {
+  if {![file exists $file]} {
+    fail "constraints $file are missing"
+    finish
+  }
+}
+read_sdc $sdc
+if {[llength [all_clocks]] == 0} {
+  fail "$sdc defines no clock"
+  finish
+}
+
 # Parasitics, one SPEF for each slice copy and one for the top
 set spefs [dict get {spef {SLICE_SPEF TOP_SPEF} slice {SLICE_SPEF} none {}} $::env(PARASITICS)]
 foreach name $spefs {
@@ -75,45 +97,119 @@ if {"TOP_SPEF" in $spefs} {
   puts "parasitics: none for the top, its wires are ideal"
 }
 
-read_sdc constraints/mre_top_$mode.sdc
-if {[llength [all_clocks]] == 0} {
-  fail "constraints/mre_top_$mode.sdc defines no clock"
-  finish
+# Annotation
+# Every driver on a side with a SPEF must be annotated. Where the timer leaves
+# the two sides of a net into a slice unjoined, the loads across the boundary
+# are the only ones allowed to lack a wire.
+proc side_of {name} {
+  if {[regexp {^(u_slice_\d+)/} $name -> slice]} {
+    return $slice
+  }
+  return top
 }
+
+proc has_spef {name} {
+  expr {[side_of $name] eq "top" ? "TOP_SPEF" in $::spefs : "SLICE_SPEF" in $::spefs}
+}
+
+if {[llength $spefs]} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set section ""
+  set counts [dict create unannotated 0 partial 0]
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+      set section [expr {$partly ne "" ? "partial" : "unannotated"}]
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      dict incr counts $section
+      if {$section eq "unannotated" && [has_spef $driver]
+          && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $driver]]]] > 1} {
+        lappend missing "driver $driver"
+      }
+    } elseif {[regexp {^  (\S+)$} $line -> load]} {
+      if {[has_spef $driver] && ($section ne "partial" || [side_of $load] eq [side_of $driver])} {
+        lappend missing "load $load of $driver"
+      }
+    } elseif {[string trim $line] ne ""} {
+      fail "unread line in the annotation report: $line"
+    }
+  }
+  puts [format "parasitics: %d drivers annotated on their own side of a slice boundary only, %d drivers without a wire" \
+    [dict get $counts partial] [dict get $counts unannotated]]
+  foreach item [lrange $missing 0 19] {
+    fail "$item has no parasitics"
+  }
+  if {[llength $missing] > 20} {
+    fail "[llength $missing] pins have no parasitics in all, so the SPEF and the netlist may be of different layouts"
+  }
+}
+if {[llength $spefs] < 2} {
+  fail "parasitics are missing for part of the block, so its figures are no sign-off"
+}
+
+# Constraints, second pass
+# The port budgets count from the mean clock arrival, which the constraints
+# find once the tree is propagated and ::clock_tree_built is set. Sourcing them
+# again gives every port delay its reference pin.
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc
+if {$case_sdc ne ""} {
+  read_sdc $case_sdc
+  puts "constraints: $case_sdc after $sdc"
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {"-reference_pin" ni [at_mean_arrival $name]} {
+    fail "the port budgets of $name have no clock-tree reference"
+  } else {
+    puts [format "constraints: ports of %s against a mean clock arrival of %.1f ps (slow) and %.1f ps (fast)" \
+      $name [mean_clock_arrival $name slow] [mean_clock_arrival $name fast]]
+  }
+}
 
 # Slack at each corner
+# The timer frees the paths of one search at the next, so each search is read out before the next one starts.
 foreach corner {slow fast} {
   foreach {kind delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-    if {$ends eq ""} {
+    set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
       fail "no $kind path at the $corner corner"
       continue
     }
-    set worst ""
-    foreach end $ends {
-      set slack [get_property $end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        set endpoint [get_full_name [get_property $end endpoint]]
+    set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    set startpoint [get_full_name [get_property $worst startpoint]]
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      set path_slack [get_property $path slack]
+      if {$path_slack < 0} {
+        dict set ends [get_full_name [get_property $path endpoint]] $path_slack
       }
     }
-    puts [format "%s %s %s: worst slack %.1f ps (%s)" $mode $corner $kind $worst $endpoint]
+    set total [tcl::mathop::+ 0.0 {*}[dict values $ends]]
+    puts [format "%s %s %s: worst slack %.1f ps at %s from %s, below zero at %d endpoints, total %.1f ps" \
+      $mode $corner $kind $slack $endpoint $startpoint [dict size $ends] $total]
     flush stdout
-    if {$worst < 0} {
-      fail [format "%s slack %.1f ps at the %s corner" $kind $worst $corner]
+    if {$slack < 0} {
+      fail [format "%s slack %.1f ps at the %s corner, at %s" $kind $slack $corner $endpoint]
+    }
+    if {$report_dir ne ""} {
+      report_checks -path_delay $delay -corner $corner -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1 > $report_dir/${mode}_${corner}_$kind.rpt
     }
   }
 }
-report_tns -max
-report_tns -min
 
 # Partition budgets, in the functional mode at the slow corner
 # A slice's ports are timed alone with 600 ps outside and 400 ps inside, so in
 # the flat design the top's share of every path through a slice pin must fit
 # 600 ps, and the slice's share must fit 400 ps, from the mean clock arrival
 # at the slice's registers.
-proc mean_clock_arrival {prefix} {
+proc slice_clock_mean {prefix} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -144,8 +240,8 @@ proc boundary_arrival {pin prefix direction} {
     }
     foreach edge {rise fall} {
       set value [get_property $leaf arrival_max_$edge]
-      if {[string is double -strict $value] && $value > -1e20 && ($arrival eq "" || $value > $arrival)} {
-        set arrival $value
+      if {[string is double -strict $value] && $value > -1e20 && ($arrival eq "" || $value > [lindex $arrival 0])} {
+        set arrival [list $value $leaf]
       }
     }
   }
@@ -158,7 +254,7 @@ if {$mode eq "func"} {
   set worst_share [dict create]
   for {set index 0} {$index < $slices} {incr index} {
     set prefix u_slice_$index/
-    set latency [mean_clock_arrival $prefix]
+    set latency [slice_clock_mean $prefix]
     foreach pin [get_pins $prefix*] {
       set name [get_property $pin lib_pin_name]
       if {[regexp {^(clk|scan_in|scan_out|scan_en|slice_id)} $name]} {
@@ -171,14 +267,21 @@ if {$mode eq "func"} {
         continue
       }
       incr checked
-      set share [expr {$arrival - $latency}]
+      lassign $arrival time leaf
+      set share [expr {$time - $latency}]
       set limit [expr {$direction eq "input" ? $outside_ps : $inside_ps}]
       set side [expr {$direction eq "input" ? "top" : "slice"}]
       if {![dict exists $worst_share $side] || $share > [lindex [dict get $worst_share $side] 0]} {
         dict set worst_share $side [list $share $prefix$name]
       }
       if {$share > $limit} {
-        fail [format "%s%s: the %s's share is %.1f ps, over its %.0f ps" $prefix $name $side $share $limit]
+        set path [lindex [find_timing_paths -through $leaf -path_delay max -corner slow] 0]
+        set start [expr {$path eq "" ? "no path" : [get_full_name [get_property $path startpoint]]}]
+        fail [format "%s%s: the %s's share is %.1f ps, over its %.0f ps, from %s" $prefix $name $side $share $limit $start]
+        if {$report_dir ne ""} {
+          report_checks -through $leaf -path_delay max -corner slow -format full_clock_expanded \
+            -fields {slew cap input_pin fanout} -digits 1 >> $report_dir/${mode}_budgets.rpt
+        }
       }
     }
   }

@@ -5,7 +5,6 @@
 
 LEVEL ?= slice
 PYTHON ?= python3
-STA ?= sta
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 ifndef sim
 include tools/tools.mk
@@ -113,25 +112,44 @@ check-slvt-bad:
 	$(call must_fail,PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_slvt.py --slice $(SLICE_DEF) --top $(CASES)/slvt_over.def)
 
 # Flat timing of the block, both modes
+# The layout tool joins each slice's side of a boundary net to the top's side,
+# which the open timer leaves unjoined, so the layout tool times the hierarchy.
 timing_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(1) \
 	PARASITICS=$(PARASITICS) TOP_SPEF=$(TOP_SPEF) SLICE_SPEF=$(SLICE_SPEF)
+timing_run = $(call pnr,$(CHECK_SCRIPTS)/check_timing.tcl)
 
 check-timing:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; for mode in func shift; do \
-		$(call timing_env,$(SLICE_NETLIST)) MODE=$$mode $(STA) -exit $(CHECK_SCRIPTS)/check_timing.tcl \
+		$(call timing_env,$(SLICE_NETLIST)) MODE=$$mode REPORT_DIR=$(CHECKS_OUT)/timing_reports $(timing_run) \
 			> $(CHECKS_OUT)/timing_$$mode.log 2>&1 || status=1; \
-		grep -v '^Warning' $(CHECKS_OUT)/timing_$$mode.log | grep -v '^FAIL timing .*share' | tail -n 12; \
-		grep -c '^FAIL timing .*share' $(CHECKS_OUT)/timing_$$mode.log | sed 's/$$/ budget failures/'; \
+		grep -h '^parasitics\|^constraints\|^[a-z]* [a-z]* \(setup\|hold\):\|^budgets\|^PASS\|^Error' $(CHECKS_OUT)/timing_$$mode.log; \
+		grep -v 'share is' $(CHECKS_OUT)/timing_$$mode.log | grep '^FAIL'; \
+		grep 'share is' $(CHECKS_OUT)/timing_$$mode.log | head -n 20; \
+		grep -c 'share is' $(CHECKS_OUT)/timing_$$mode.log | sed 's/$$/ budget failures/'; \
 	done; exit $$status
 
-# The damage slows the top's side of the spine only, so the slices' clock trees stay as they are.
+# Each part of the check must fail on its own case, and each failure must name
+# what the case damaged, because the real layout may fail as well.
+# The slack case bounds the copy valid outputs far below their path delay.
+# The budget case weakens every buffer of the top, which slows the spine into
+# every slice and leaves the slices' own clock trees as they are.
 check-timing-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
+	$(call must_fail,$(call timing_env,$(SLICE_NETLIST)) MODE=func TIMING_CASE_SDC=$(CASES)/timing_slack.sdc \
+		$(timing_run) > $(CHECKS_OUT)/bad/timing_slack.log 2>&1)
+	grep '^FAIL\|^func' $(CHECKS_OUT)/bad/timing_slack.log | grep -v 'share is'
+	@grep -q '^FAIL timing func: setup slack .* at cpy_valid\[' $(CHECKS_OUT)/bad/timing_slack.log \
+		|| { echo "the slack part did not fail at the bounded copy outputs"; exit 1; }
 	sed -f $(CASES)/timing_netlist.sed $(TOP_NETLIST) > $(CHECKS_OUT)/bad/timing_top.v
 	$(call must_fail,$(call timing_env,$(SLICE_NETLIST)) TOP_NETLIST=$(CHECKS_OUT)/bad/timing_top.v MODE=func \
-		$(STA) -exit $(CHECK_SCRIPTS)/check_timing.tcl > $(CHECKS_OUT)/bad/timing_func.log 2>&1)
-	grep '^FAIL\|^budgets\|worst slack' $(CHECKS_OUT)/bad/timing_func.log | head -20
+		$(timing_run) > $(CHECKS_OUT)/bad/timing_budget.log 2>&1)
+	grep '^budgets' $(CHECKS_OUT)/bad/timing_budget.log
+	grep -c "top's share is" $(CHECKS_OUT)/bad/timing_budget.log | sed 's/$$/ budget failures/'
+	@for index in 0 1 2 3 4 5 6 7; do \
+		grep -q "^FAIL timing func: u_slice_$$index/.* the top's share is" $(CHECKS_OUT)/bad/timing_budget.log \
+			|| { echo "the budget part did not fail at u_slice_$$index"; exit 1; }; \
+	done
 
 # Clock slew on the final layout, every mode and corner
 # The layout database is the flow's own, so the flow's layout tool reads it.
@@ -141,7 +159,7 @@ define clock_slew_run
 	@status=0; for mode in func shift; do for corner in slow typical fast; do \
 		$(clock_slew_env) MODE=$$mode CORNER=$$corner $(2) $(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) \
 			> $(1)_$${mode}_$${corner}.log 2>&1 || status=1; \
-		grep -h '^FAIL\|^PASS\|tree pins\|parasitics' $(1)_$${mode}_$${corner}.log; \
+		grep -h '^FAIL\|^PASS\|tree pins\|^parasitics\|^Error' $(1)_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 endef
 
@@ -150,9 +168,21 @@ check-clock-slew:
 	@mkdir -p $(CHECKS_OUT)
 	$(call clock_slew_run,$(CHECKS_OUT)/clock_slew_$(LEVEL),SPEF=)
 
+# The first case sets a limit of 5 ps, which no built tree meets, so every run
+# must fail against it and not only against the mode's own limit. The second
+# drops the limit from a copy of the constraints, which must fail as well.
 check-clock-slew-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
 	$(call must_fail,$(MAKE) -s -f scripts/checks.mk bad-clock-slew-run LEVEL=$(LEVEL))
+	@test $$(grep -l 'over 5.0 ps' $(CHECKS_OUT)/bad/clock_slew_$(LEVEL)_*.log | wc -l) -eq 6 \
+		|| { echo "some run did not fail against the case limit"; exit 1; }
+	rm -rf $(CHECKS_OUT)/bad/clock_slew_constraints && mkdir -p $(CHECKS_OUT)/bad/clock_slew_constraints
+	for file in constraints/*.sdc; do sed -f $(CASES)/clock_slew_unset.sed $$file > $(CHECKS_OUT)/bad/clock_slew_constraints/$$(basename $$file); done
+	$(call must_fail,$(clock_slew_env) MODE=func CORNER=typical SPEF= CONSTRAINTS_DIR=$(CHECKS_OUT)/bad/clock_slew_constraints \
+		$(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) > $(CHECKS_OUT)/bad/clock_slew_unset.log 2>&1)
+	grep '^FAIL' $(CHECKS_OUT)/bad/clock_slew_unset.log
+	@grep -q 'set no clock-path transition limit' $(CHECKS_OUT)/bad/clock_slew_unset.log \
+		|| { echo "the check did not fail for the missing limit"; exit 1; }
 
 .PHONY: bad-clock-slew-run
 bad-clock-slew-run:
