@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_slew_aim -no_gate_clones
 
 # Memory clock pins onto the nearest leaf
 foreach entry $macro_clocks {
@@ -69,13 +69,17 @@ foreach entry $macro_clocks {
   puts [format "macro clock %s on %s, %.1f um from %s" [[$pin getInst] getName] [[$best getNet] getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [[$best getInst] getName]]
 
-  # A buffer beside the register drives the wire to the memory, so that the
-  # memory's pin and wire load no register's clock edge.
+  # A buffer of its own drives the memory's clock pin, so that the pin's load
+  # slows no register's clock edge. It stands halfway along the wire: beside
+  # the register, 59 um of wire gave the pin 69 ps of slew at the slow corner,
+  # and beside the pin the leaf net's long wire gave the buffer 67 ps.
   set dbu [$block getDbUnitsPerMicron]
   set macro_name [[$pin getInst] getName]
   set buffer_name macro_clock_[regsub -all {[^A-Za-z0-9]+} $macro_name _]
+  set buffer_x [expr {$pin_x + 0.5 * ($best_x - $pin_x)}]
+  set buffer_y [expr {$pin_y + 0.5 * ($best_y - $pin_y)}]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro_name/$macro_clock_pin] \
-    -location [list [expr {double($best_x) / $dbu}] [expr {double($best_y) / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
 }
 
 # Port budgets now count from the tree's mean arrival

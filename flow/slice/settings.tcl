@@ -50,6 +50,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
+# The tree aims at 45 ps so that routed leaves stay under the SDC's 60 ps at the
+# slow corner; aiming at the limit itself left them at 63 ps.
+set clock_slew_aim 45
 set macro_clock_pin clk
 # Each memory clock pin loads 25 fF; a BUFx4 gave it 70.7 ps of slew at the typical corner (run s04), over
 # the clock-path limit of 60 ps, so each memory gets a BUFx12f of its own.
