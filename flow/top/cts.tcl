@@ -90,7 +90,16 @@ for {set pair 0} {$pair < $slice_count / 2} {incr pair} {
   set pins [lrange $slice_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set x [expr {([iterm_x [lindex $pins 0]] + [iterm_x [lindex $pins 1]]) / 2}]
   set inst [trunk_buffer clk_trunk_pair_$pair $x $trunk_y]
-  drive $inst $pins
+  # Each slice pin gets a buffer of its own right above it. Driven straight
+  # from the pair buffer over 50 um, the pins read 60 to 71 ps of slew at
+  # the typical corner (run t02).
+  set pin_buffers {}
+  foreach pin $pins {
+    set pin_buffer [trunk_buffer "[$inst getName]_pin[llength $pin_buffers]" [iterm_x $pin] $trunk_y]
+    drive $pin_buffer [list $pin]
+    lappend pin_buffers [$pin_buffer findITerm A]
+  }
+  drive $inst $pin_buffers
   lappend pair_buffers [list $x $inst]
 }
 
@@ -109,6 +118,44 @@ set root [trunk_buffer clk_trunk_root $root_x $trunk_y]
 set root_net [drive $root [lmap item $half_buffers {[lindex $item 1] findITerm A}]]
 [$root findITerm A] connect $clock_net
 
+# Trunk repeaters
+# Each trunk wire longer than the repeat distance gets evenly spaced
+# repeaters. The root drove its two half buffers over 203 um each and gave
+# them 185 ps of slew at the slow corner (run t02). The halves mirror each
+# other, so both sides get the same count.
+set trunk_repeaters {}
+proc repeat_trunk {driver} {
+  global trunk_y trunk_repeat_distance dbu trunk_repeaters
+  set net [[$driver findITerm Y] getNet]
+  set driver_x [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth] / 2}]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set load_x [iterm_x $load]
+    set count [expr {int(ceil(abs($load_x - $driver_x) / ($trunk_repeat_distance * $dbu))) - 1}]
+    set upstream $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($count + 1)}]
+      set repeater [trunk_buffer "[$driver getName]_repeat_[[$load getInst] getName]_$step" $x $trunk_y]
+      [$repeater findITerm A] connect $upstream
+      set upstream [odb::dbNet_create [ord::get_db_block] "[$repeater getName]_out"]
+      $upstream setSigType CLOCK
+      [$repeater findITerm Y] connect $upstream
+      lappend trunk_repeaters $repeater
+    }
+    if {$count > 0} {
+      $load disconnect
+      $load connect $upstream
+    }
+  }
+}
+repeat_trunk $root
+foreach item [concat $half_buffers $pair_buffers] {
+  repeat_trunk [lindex $item 1]
+}
+puts "trunk: [llength $trunk_repeaters] repeaters"
+
 # Own taps
 # The top's own registers and clock gates hang on four taps, one beside each
 # pair buffer, fed from that buffer's input, and each takes the sinks nearest
@@ -122,6 +169,81 @@ foreach item $pair_buffers {
   [$tap findITerm A] connect [[$pair_buffer findITerm A] getNet]
   lappend taps $tap
 }
+# Port registers
+# The registers behind the north inputs and in front of fab_ready are judged
+# against their own mean arrival. Split between the two middle taps, whose
+# balance also counts the early gated branches, they arrived 55 ps apart
+# (run t02). They get a tap of their own at their centroid, fed from the
+# port net and balanced against the slices below.
+proc registers_through_buffers {net direction} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set next [$inst findITerm [expr {$direction eq "input" ? "Y" : "A"}]]
+        if {[$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp $port_register_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  foreach inst [registers_through_buffers [$bterm getNet] $direction] {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+set port_sinks {}
+set port_x 0
+set port_y 0
+foreach iterm $own_sinks {
+  if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    lappend port_sinks $iterm
+    incr port_x [iterm_x $iterm]
+    incr port_y [iterm_y $iterm]
+  }
+}
+if {[llength $port_sinks] == 0} {
+  fail_flow "no port register found on the clock net"
+}
+set other_sinks {}
+foreach iterm $own_sinks {
+  if {[lsearch -exact $port_sinks $iterm] < 0} {
+    lappend other_sinks $iterm
+  }
+}
+set own_sinks $other_sinks
+# Whole row pairs from the trunk keep the tap in a row of the trunk's orientation.
+set row_pair [expr {2 * [[[ord::get_db] findMaster $trunk_cell] getHeight]}]
+set port_y [expr {$trunk_y + round(($port_y / [llength $port_sinks] - $trunk_y) / double($row_pair)) * $row_pair}]
+set port_tap [trunk_buffer clk_port_tap [expr {$port_x / [llength $port_sinks]}] $port_y]
+[$port_tap findITerm A] connect $clock_net
+set port_tap_net [drive $port_tap $port_sinks]
+puts [format "port tap at %.2f, %.2f um: %d port registers" [expr {[lindex [$port_tap getLocation] 0] / double($dbu)}] \
+  [expr {[lindex [$port_tap getLocation] 1] / double($dbu)}] [llength $port_sinks]]
+
 set tap_sinks [lrepeat [llength $taps] {}]
 foreach iterm $own_sinks {
   set nearest 0
@@ -145,7 +267,7 @@ puts [format "trunk: root at %.2f um, halves at %.2f and %.2f um, pairs at %s um
 # Trunk and tap cells stay where they are set, on the site grid. Left to
 # legalization, the root and the half buffers moved 18 um into reserved
 # bands, where no M7 strap feeds the rails, and the drop there reached 1.6%.
-foreach inst [concat [list $root] $taps [lmap item [concat $half_buffers $pair_buffers] {lindex $item 1}]] {
+foreach inst [concat [list $root $port_tap] $taps $trunk_repeaters [lmap item [concat $half_buffers $pair_buffers] {lindex $item 1}]] {
   $inst setPlacementStatus FIRM
 }
 detailed_placement
@@ -153,7 +275,7 @@ detailed_placement
 # Trees below the taps, behind the clock gates and on reg_clk
 # Nets behind the gates are named, since with -clk_nets a gated net gets a
 # tree only when it is listed.
-set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [[[$block findBTerm reg_clk] getNet] getName]]]
+set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [$port_tap_net getName] [[[$block findBTerm reg_clk] getNet] getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -162,7 +284,16 @@ foreach inst [$block getInsts] {
 set_cts_config -root_buf $trunk_cell -buf_list $tree_cells
 # The tree builder would delay these trees for hold into the slices on its
 # own. The balance below does that against the slice views instead.
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_max_skew -apply_ndr none -no_tree_balance
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_max_skew -max_slew $clock_slew_aim -apply_ndr none -no_tree_balance
+
+# The clock gates drive their trees' first wire. As ICGx1 they gave it up to
+# 125 ps of slew at the slow corner (run t02), so they are sized up.
+set gate_master [[ord::get_db] findMaster $gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
 
 # A small clock can be left without a tree. Such a net gets one buffer, so
 # that no register hangs on the port's wire.
@@ -180,6 +311,50 @@ foreach name [concat [list [[[$block findBTerm reg_clk] getNet] getName]] $tree_
   }
 }
 detailed_placement
+
+# Clock buffers out of the reserved bands
+# Under a band the rails run up to 17 um from an M7 strap. A tree's root
+# buffer there drew 0.93% of drop on VSS, so each clock buffer that the tree
+# builder put under a band moves to the nearer side of it.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $reserved_layer} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set clearance [expr {round($band_clearance * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach band $bands {
+    lassign $band x0 x1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set x [expr {$middle - $x0 < $x1 - $middle ? $x0 - $clearance - $width : $x1 + $clearance}]
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+}
+detailed_placement
+set left 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach band $bands {
+    if {[$box xMax] > [lindex $band 0] && [$box xMin] < [lindex $band 1]} {
+      incr left
+    }
+  }
+}
+puts "clock buffers under the reserved bands: $moved moved, $left left there after legalization"
 
 # Gated branches
 # With -clk_nets the tree behind each clock gate is built on its own and
@@ -222,7 +397,7 @@ proc mean_of {pins} {
 
 # Gates move up through buffers whose names match one of the patterns.
 proc move_gates {patterns} {
-  global gates tap_nets
+  global gates tap_nets clock_slew_aim
   set gated {}
   foreach gate $gates {
     foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
@@ -265,7 +440,8 @@ proc move_gates {patterns} {
       $clock_pin connect $upper
       estimate_parasitics -placement
       set moved_gap [expr {[mean_of $sinks] - $ungated_mean}]
-      if {abs($moved_gap) >= abs($gap)} {
+      set gate_slew [get_property [get_pins "[$gate getName]/CLK"] slew_max]
+      if {abs($moved_gap) >= abs($gap) || $gate_slew > $clock_slew_aim} {
         $clock_pin disconnect
         $clock_pin connect $net
         estimate_parasitics -placement
@@ -447,7 +623,50 @@ for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
   balance_pair $pair
 }
 
+# The port tap is balanced against the mean of all slices, with stages ahead of it
+proc port_gap {} {
+  global insertion pair_clock_pins port_sinks
+  set slice_side [expr {[mean_arrival [concat {*}[dict values $pair_clock_pins]]] + $insertion}]
+  set own_side [mean_arrival [lmap iterm $port_sinks {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+  return [list $slice_side $own_side [expr {$slice_side - $own_side}]]
+}
+
+set port_stages 0
+set step $balance_step
+set last_gap ""
+while 1 {
+  estimate_parasitics -placement
+  lassign [port_gap] slice_side own_side gap
+  puts [format "balance port tap: slice registers %.1f ps, port registers %.1f ps, gap %.1f ps, %d stages" \
+    $slice_side $own_side $gap $port_stages]
+  if {$last_gap ne "" && abs($last_gap - $gap) > 1.0} {
+    set step [expr {abs($last_gap - $gap) / $added}]
+  }
+  if {abs($gap) <= 0.5 * $step || $port_stages >= $balance_stages} {
+    break
+  }
+  if {$gap < 0} {
+    fail_flow [format "the port registers arrive %.1f ps after the slices with no stage ahead of their tap" [expr {-$gap}]]
+  }
+  set added [expr {$last_gap eq "" ? 1 : max(1, min($balance_stages - $port_stages, int($gap / $step)))}]
+  set late [$port_tap findITerm A]
+  lassign [$port_tap getLocation] x y
+  for {set count 0} {$count < $added} {incr count} {
+    set inst [trunk_buffer clk_balance_port_$port_stages $x [expr {$y - 2 * [[$root getMaster] getHeight]}] $balance_cell]
+    [$inst findITerm A] connect [$late getNet]
+    drive $inst [list $late]
+    set late [$inst findITerm A]
+    incr port_stages
+  }
+  detailed_placement
+  set last_gap $gap
+}
+
 set balance_file [open $results/4_cts_balance.rpt w]
+estimate_parasitics -placement
+lassign [port_gap] slice_side own_side gap
+puts $balance_file [format "port slice_registers_ps %.1f own_registers_ps %.1f gap_ps %.1f stages %d" \
+  $slice_side $own_side $gap $port_stages]
 estimate_parasitics -placement
 for {set pair 0} {$pair < [llength $pair_buffers]} {incr pair} {
   lassign [pair_gap $pair] slice_side own_side gap

@@ -91,6 +91,22 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 source $flow_dir/top/bands.tcl
 source $flow_dir/top/pdn.tcl
 
+# Slice edges
+# The slices' supply via stacks on their north and south edge rails reach
+# 17 nm past the outline, which their abstract cannot show. A top M3 wire
+# came within 19 nm of one corner to corner (M3.S.6, run t02), so the top's
+# M3 and M4 wires keep clear of those edges.
+foreach inst $slices {
+  set box [$inst getBBox]
+  foreach layer_name {M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach {y0 y1} [list [expr {[$box yMax]}] [expr {[$box yMax] + round($slice_edge_keepout * $dbu)}] \
+      [expr {[$box yMin] - round($slice_edge_keepout * $dbu)}] [expr {[$box yMin]}]] {
+      odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+    }
+  }
+}
+
 set scan_exclude_file $::env(FIXED_FLOPS)
 source $flow_dir/common/scan_swap.tcl
 

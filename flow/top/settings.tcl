@@ -21,7 +21,10 @@ set slice_step 0.432
 
 # Regions in the north strip, widths in um
 # At 60 um the west spine region overflowed global routing at its east edge.
-set intake_span 80.0
+# The intake keeps to the 67 um between the two middle reserved bands, where
+# the M7 straps are near every rail. At 80 um it reached into both bands, and
+# its cells drew 1.48% of drop from the bare rails there (run t02).
+set intake_span 60.0
 set spine_span 80.0
 set register_span 60.0
 
@@ -42,6 +45,8 @@ set clock_layers M4-M7
 set strap_width 0.544
 set strap_pitch 5.4
 set strap_cut_pitch {0.34 0.08}
+# Top M3 and M4 wires keep this far from the slices' north and south edges
+set slice_edge_keepout 0.1
 
 # Placement
 set place_density 0.45
@@ -61,11 +66,21 @@ set trunk_offset 3.0
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_cell BUFx4_ASAP7_75t_L
 set tree_max_skew 20
-set balance_cell BUFx4_ASAP7_75t_L
+# Clock slew: the trees aim 15 ps under the SDC's 60 ps, which routing eats
+# into, and no trunk wire runs longer than the repeat distance.
+set clock_slew_aim 45
+set trunk_repeat_distance 70.0
+set gate_cell ICGx3_ASAP7_75t_R
+# A BUFx4 at the end of a balance chain gave the tap's input 62.5 ps of slew.
+set balance_cell BUFx8_ASAP7_75t_L
+# Ports whose registers get the port tap
+set port_register_ports {^(fab_|lnk_)}
+# Clock buffers keep this far outside the reserved bands, in um
+set band_clearance 1.0
 # Mean clock arrival at the slice's port registers from its clock pin, in ps,
 # from the slice's sign-off run on the views in use. The trunk is balanced on
 # the slow figure and the others are checked after routing.
-set slice_clock_arrival {SS 262.7 TT 193.8 FF 156.3}
+set slice_clock_arrival {SS 261.5 TT 196.4 FF 160.3}
 set balance_step 15.0
 set balance_stages 48
 set hold_margin 5
