@@ -23,6 +23,7 @@ include tools/tools.mk
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 include flow/slice.mk
 -include flow/top.mk
+-include flow/eco.mk
 
 -include scripts/checks.mk
 

@@ -82,6 +82,8 @@ For each entry:
 
 Slice control ``enable`` at 0 makes the slice drop every descriptor (no copy).
 Slice control ``discard`` at 1 drops copies as described under flow control.
+In revision B, slice control ``prune`` at 1 drops copies as described under
+source-member pruning.
 
 Entries of one descriptor are issued in list order, ``LANES`` at a time. The
 entries issued in one cycle form an issue group, and entry ``i`` of the walk
@@ -276,9 +278,10 @@ Slice registers (at ``0x1s00`` plus the offset):
 Offset   Name                Acc   Contents
 ======== =================== ===== =============================================
 0x00     ``CTRL``            RW    bit 0 ``enable`` (reset 0), bit 1
-                                   ``discard`` (reset 0), bit 2 reserved for
-                                   source-member pruning (reads 0), other bits
-                                   read 0
+                                   ``discard`` (reset 0), bit 2 ``prune``
+                                   (reset 0, revision B only, below; in
+                                   revision A it reads 0 and a write to it is
+                                   ignored), other bits read 0
 0x01     ``SLICE_STATUS``    R     bit 0: group-table clear finished, bit 1:
                                    input queue empty, bit 2: no copy held,
                                    bits 7:4 input-queue occupancy
@@ -296,6 +299,71 @@ because only the table command logic of the top may change the staging words.
 Control accesses are not ordered against the descriptor stream: a change of
 ``enable`` or ``discard`` acts on the descriptors and copies that the slice
 handles from about two cycles after the write reaches it.
+
+Source-member pruning
+---------------------
+
+The block ships in two revisions. Revision A is the design as frozen, and
+revision B adds source-member pruning to every copy lane. Everything else in
+this document holds for both. In revision A, ``CTRL`` bit 2 reads 0, a write
+to it is ignored and no copy is ever pruned.
+
+In revision B, ``CTRL`` bit 2 (``prune``) is read and written like the other
+``CTRL`` bits and is 0 after a core reset. While it is 0 the slice behaves
+exactly as revision A. While it is 1, a lane drops a copy whose card port
+equals the descriptor's source port. The comparison takes the whole 8-bit
+source field: the copy is dropped when ``source[7]`` is 0 and
+``source[6:0]`` equals the copy's card port ``{slice, port}``. Since a slice
+only emits copies for its own pipe, this means ``source[6:4]`` equals the slice
+number and ``source[3:0]`` equals the copy's ``port``. A source with bit 7 set
+names no card port, so it never prunes a copy.
+
+The rule applies to every copy that the copy rules above would emit, from a LAG
+entry (the chosen member) and from a port entry alike. The check sits after the
+lane has selected the copy's port, where both kinds share one path, so treating
+them the same costs no extra logic. It also means that a packet never goes back
+out of the port it came in on, whatever kind of entry names that port.
+
+A pruned copy is handled as if its entry had given no copy:
+
+* it is never offered on ``cpy_valid`` and takes no transfer;
+* its lane has nothing to send in that issue group, so the group FIFO takes
+  the group as soon as the other lanes of the group have sent, and a group
+  whose copies are all pruned takes no FIFO slot at all;
+* the order of the remaining copies is unchanged, and they transfer with the
+  latency and throughput given above;
+* it is not counted in ``COPY_COUNT`` or ``DISCARD_COUNT`` (no counter counts
+  pruned copies);
+* credits are unaffected, because the slice returns a credit when its walker
+  takes the entry, before any copy is formed.
+
+Example: slice 2 with ``prune`` at 1 walks a group whose first entry is a port
+entry for card port 0x25 and whose second is a LAG entry whose chosen member
+is card port 0x21, for a descriptor with source 0x21. Lane 0 sends a copy with
+``port`` 5 and lane 1 sends nothing. With source 0xA1 both copies are sent.
+
+Changing ``prune`` while descriptors are in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane applies the value of ``prune`` that it sees at its member pick, the
+register that a copy passes one edge before it can enter the copy output
+register (edge 9 for the first issue group and edge 10 for the second, in an
+idle block). A copy that has passed the member pick keeps its outcome, however
+long it waits in the group FIFO.
+
+At the slice ports, a ``CTRL`` write taken at edge W (``ctl_valid`` at 1)
+changes ``prune`` at edge W+1. Member picks at edge W+1 or earlier use the old
+value, and those at edge W+2 or later the new value.
+
+At ``mre_top``, the write reaches every addressed slice after ``reg_req``
+rises and before ``reg_ack`` rises. Every copy of a descriptor accepted after
+``reg_ack`` has risen follows the new value, and every copy that was offered
+on ``cpy_valid`` before ``reg_req`` rose followed the old value. Any other copy
+may go either way, each copy on its own, so two copies of one descriptor can
+differ. In a block where no descriptor waits in a queue (``cpy_ready`` held
+at 1, and each slice's entries of a group in one issue group and one list
+row), the copies that may go either way are those of descriptors accepted from
+10 edges before ``reg_req`` rises until ``reg_ack`` rises.
 
 Remote-down vector
 ------------------

@@ -1,0 +1,121 @@
+# Revision B: source-member pruning, as a patch on copied sources and an ECO on the routed slice
+
+ECO_OUT := build/eco
+ECO_SLICE_OUT := $(ECO_OUT)/slice
+ECO_TOP_OUT := $(ECO_OUT)/top
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.sv))
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(SLICE_RTL))
+
+.PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad clean-eco
+
+eco-sources: $(ECO_OUT)/stamps/sources
+synth-eco-slice: $(ECO_SLICE_OUT)/1_synth.v
+
+# Patched copy of the RTL, testbench and model
+# A patch that does not apply in full stops the build; the testbench patch is
+# applied only once it exists.
+$(ECO_OUT)/stamps/sources: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+	@if [ ! -f $(ECO_OUT)/sources.done ] || [ $@ -nt $(ECO_OUT)/sources.done ]; then \
+		set -e; \
+		rm -rf $(ECO_OUT)/rtl $(ECO_OUT)/tb $(ECO_OUT)/model $(ECO_OUT)/sources.done; \
+		cp -r rtl tb model $(ECO_OUT)/; \
+		for patch in $(ECO_PATCHES); do \
+			echo "applying $$patch"; \
+			patch -p1 -d $(ECO_OUT) --batch --forward --dry-run --quiet < $$patch; \
+			patch -p1 -d $(ECO_OUT) --batch --forward --no-backup-if-mismatch < $$patch; \
+		done; \
+		touch $(ECO_OUT)/sources.done; \
+	fi
+
+# Synthesis of the patched slice, with the slice's own script and settings
+$(ECO_SLICE_OUT)/stamps/synth: $(ECO_OUT)/stamps/sources FORCE
+	$(call content_stamp,$(ECO_SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SYNTH_INPUTS),$(THREADS))
+
+$(ECO_SLICE_OUT)/1_synth.v: $(ECO_SLICE_OUT)/stamps/synth
+	@mkdir -p $(ECO_SLICE_OUT)/logs
+	rm -rf $(ECO_SLICE_OUT)/1_synth.stages
+	PLATFORM_DIR=$(PLATFORM_DIR) $(call synth,mre_slice,$(ECO_SLICE_OUT),$(SLICE_SDC),$(ECO_SLICE_RTL),rst,) \
+		2>&1 | tee $(ECO_SLICE_OUT)/logs/1_synth.log
+	touch $@
+
+# ECO on revision A's routed slice
+ECO_SLICE_START ?= $(SLICE_OUT)/6_final.odb
+ECO_SLICE_SCRIPTS := $(addprefix flow/eco/,slice_eco.tcl eco_edit.tcl) flow/slice/settings.tcl \
+	$(addprefix flow/common/,read_libraries.tcl checks.tcl timing_report.tcl)
+
+eco_slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(ECO_SLICE_OUT)) START_DB=$(abspath $(ECO_SLICE_START)) \
+	SDC_FILE=$(abspath $(SLICE_SDC)) THREADS=$(THREADS)
+
+eco-slice: $(ECO_SLICE_OUT)/6_final.gds
+
+# The start database is hashed too, so that a rebuilt revision A reruns the ECO.
+$(ECO_SLICE_OUT)/stamps/eco: $(ECO_SLICE_START) FORCE
+	$(call content_stamp,$(ECO_SLICE_START) $(ECO_SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED),$(ECO_SLICE_START))
+
+$(ECO_SLICE_OUT)/6_final.odb: $(ECO_SLICE_OUT)/stamps/eco
+	@mkdir -p $(ECO_SLICE_OUT)/logs
+	$(eco_slice_env) $(call pnr,flow/eco/slice_eco.tcl) 2>&1 | tee $(ECO_SLICE_OUT)/logs/6_eco.log
+
+$(ECO_SLICE_OUT)/6_final.def: $(ECO_SLICE_OUT)/6_final.odb
+	@test -f $@
+
+$(ECO_SLICE_OUT)/6_final.gds: $(ECO_SLICE_OUT)/6_final.def flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py mre_slice $< $@ $(PLATFORM_DIR) $(SLICE_LEFS) -- $(SLICE_GDS_LIBRARIES) \
+		2>&1 | tee $(ECO_SLICE_OUT)/logs/6_gds.log
+
+# Views of the ECO slice for the top, one session for each corner
+ECO_SLICE_VIEWS := $(ECO_SLICE_OUT)/views
+eco_views_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(ECO_SLICE_OUT)) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	MRE_VIEWS=1 VIEWS_DIR=$(abspath $(ECO_SLICE_VIEWS)) VIEW_SOURCE=6_final THREADS=2
+
+views-eco-slice: $(addprefix $(ECO_SLICE_VIEWS)/mre_slice_,ss.lib tt.lib ff.lib)
+
+$(ECO_SLICE_VIEWS)/mre_slice_ss.lib: $(ECO_SLICE_VIEWS)/mre_slice.lef
+	@test -f $@
+
+$(ECO_SLICE_VIEWS)/mre_slice.lef: $(ECO_SLICE_OUT)/6_final.odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(ECO_SLICE_VIEWS) $(ECO_SLICE_OUT)/logs
+	$(eco_views_env) VIEW_CORNER=SS $(call pnr,flow/slice/views.tcl) > $(ECO_SLICE_OUT)/logs/views_ss.log 2>&1
+
+$(ECO_SLICE_VIEWS)/mre_slice_tt.lib $(ECO_SLICE_VIEWS)/mre_slice_ff.lib: $(ECO_SLICE_VIEWS)/mre_slice_%.lib: $(ECO_SLICE_OUT)/6_final.odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(ECO_SLICE_VIEWS) $(ECO_SLICE_OUT)/logs
+	$(eco_views_env) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call pnr,flow/slice/views.tcl) > $(ECO_SLICE_OUT)/logs/views_$*.log 2>&1
+
+# Top of revision B: a copy of revision A's routed top, with the ECO slice merged in
+# The copy lets sign-off compare revision B's top with the database it keeps.
+ECO_TOP_DEF ?= $(TOP_OUT)/6_final.def
+
+gds-eco-top: $(ECO_TOP_OUT)/6_final.gds
+
+$(ECO_TOP_OUT)/stamps/def: $(ECO_TOP_DEF) FORCE
+	$(call content_stamp,$(ECO_TOP_DEF),$(ECO_TOP_DEF))
+
+$(ECO_TOP_OUT)/6_final.def: $(ECO_TOP_OUT)/stamps/def
+	cp $(ECO_TOP_DEF) $@
+
+$(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/6_final.def $(ECO_SLICE_OUT)/6_final.gds $(ECO_SLICE_VIEWS)/mre_slice.lef flow/top/gds.py
+	@mkdir -p $(ECO_TOP_OUT)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/top/gds.py -rd def_file=$< -rd out=$@ \
+		-rd slice_lef=$(ECO_SLICE_VIEWS)/mre_slice.lef -rd slice_gds=$(ECO_SLICE_OUT)/6_final.gds 2>&1 | tee $(ECO_TOP_OUT)/logs/6_gds.log
+
+# Cells that the ECO changed against its start, within the limit of 120
+ECO_SLICE_START_DEF ?= $(ECO_SLICE_START:.odb=.def)
+
+eco-count: $(ECO_SLICE_OUT)/6_final.def
+	$(PYTHON_EXE) scripts/count_eco_cells.py $(ECO_SLICE_START_DEF) $< | tee $(ECO_SLICE_OUT)/6_eco_cells.rpt
+
+# The count must fail on a damaged copy of the ECO's DEF
+eco-count-bad: $(ECO_SLICE_OUT)/6_final.def tests/cases/eco_cells_moved.sed
+	@mkdir -p $(ECO_OUT)/bad
+	sed -f tests/cases/eco_cells_moved.sed $< > $(ECO_OUT)/bad/6_final.def
+	@if $(PYTHON_EXE) scripts/count_eco_cells.py $(ECO_SLICE_START_DEF) $(ECO_OUT)/bad/6_final.def; then \
+		echo "the count passed a damaged input"; exit 1; \
+	else \
+		echo "the count failed on its damaged input, as it should"; \
+	fi
+
+CLEAN_TARGETS += clean-eco
+clean-eco:
+	rm -rf $(ECO_OUT)

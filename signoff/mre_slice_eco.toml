@@ -1,0 +1,76 @@
+# Mosbach-MRE slice partition, revision B: source-member pruning added by ECO
+include = "signoff/mre_slice.limits.toml"
+design = "designs/mre_slice_eco.json"
+
+[files]
+synth = "build/eco/slice/1_synth.v"
+def = "build/eco/slice/6_final.def"
+gds = "build/eco/slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice_shift.sdc"]
+
+# Partition budgets: 600 ps outside on every port to the top's spine and strip
+[[timing.port]]
+name = ["rst", "slice_id", "spn_*", "lst_*", "ctl_valid", "ctl_write", "ctl_addr", "ctl_wdata"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["crd_return", "tok_done", "ctl_rvalid", "ctl_rdata"]
+output_ns = [0.0, 0.6]
+
+# Copies: the block's 500 ps plus 100 ps for the top's route to the south pins
+[[timing.port]]
+name = ["cpy_*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# Scan in shift: the tester's 4 ns plus 0.5 ns for the top's route from the west edge
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# The ECO starts from revision A's routed slice
+[frozen]
+start = "build/slice/6_final.def"
+keep = ["pins", "outline", "clock_tree"]
+except = ["u_regs.prune$_SDFFE_PP0P_"]
+reason = "the CTRL bit 2 flop of source-member pruning is a new sink on the clock leaf of the nearest CTRL register; the tree's buffers and nets stay as they are"
+
+# At most 120 cells added or moved in the slice
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 120
