@@ -19,6 +19,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
+# Reserved M7 bands, from their obstructions
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $reserved_layer} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+
 # Clock sinks on the port net
 set clock_net [[$block findBTerm clk] getNet]
 set slice_pins {}
@@ -124,8 +133,21 @@ set root_net [drive $root [lmap item $half_buffers {[lindex $item 1] findITerm A
 # them 185 ps of slew at the slow corner (run t02). The halves mirror each
 # other, so both sides get the same count.
 set trunk_repeaters {}
+# Centre x of a cell of the given width moved to the nearer side of a band it would stand under
+proc clear_of_bands {x width} {
+  global bands band_clearance dbu
+  set reach [expr {$width / 2 + round($band_clearance * $dbu)}]
+  foreach band $bands {
+    lassign $band x0 x1
+    if {$x > $x0 - $reach && $x < $x1 + $reach} {
+      return [expr {$x - $x0 < $x1 - $x ? $x0 - $reach : $x1 + $reach}]
+    }
+  }
+  return $x
+}
+
 proc repeat_trunk {driver} {
-  global trunk_y trunk_repeat_distance dbu trunk_repeaters
+  global trunk_y trunk_repeat_distance dbu trunk_repeaters trunk_cell
   set net [[$driver findITerm Y] getNet]
   set driver_x [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth] / 2}]
   foreach load [$net getITerms] {
@@ -137,6 +159,7 @@ proc repeat_trunk {driver} {
     set upstream $net
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($count + 1)}]
+      set x [clear_of_bands $x [[[ord::get_db] findMaster $trunk_cell] getWidth]]
       set repeater [trunk_buffer "[$driver getName]_repeat_[[$load getInst] getName]_$step" $x $trunk_y]
       [$repeater findITerm A] connect $upstream
       set upstream [odb::dbNet_create [ord::get_db_block] "[$repeater getName]_out"]
@@ -316,13 +339,6 @@ detailed_placement
 # Under a band the rails run up to 17 um from an M7 strap. A tree's root
 # buffer there drew 0.93% of drop on VSS, so each clock buffer that the tree
 # builder put under a band moves to the nearer side of it.
-set bands {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq $reserved_layer} {
-    lappend bands [list [$box xMin] [$box xMax]]
-  }
-}
 set clearance [expr {round($band_clearance * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {

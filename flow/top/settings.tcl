@@ -20,12 +20,11 @@ set tap_distance 25
 set slice_step 0.432
 
 # Regions in the north strip, widths in um
-# At 60 um the west spine region overflowed global routing at its east edge.
-# The intake keeps to the 67 um between the two middle reserved bands, where
-# the M7 straps are near every rail. At 80 um it reached into both bands, and
-# its cells drew 1.48% of drop from the bare rails there (run t02).
+# Each keeps to the 67 um gap between two reserved bands (regions.tcl). With
+# an 80 um intake, its cells drew 1.48% of drop from the bare rails of the
+# two middle bands (run t02).
 set intake_span 60.0
-set spine_span 80.0
+set spine_span 60.0
 set register_span 60.0
 
 # Reserved M7 bands, one over the middle of each slice, a third of the tracks in all
@@ -80,10 +79,13 @@ set band_clearance 1.0
 # Mean clock arrival at the slice's port registers from its clock pin, in ps,
 # from the slice's sign-off run on the views in use. The trunk is balanced on
 # the slow figure and the others are checked after routing.
-set slice_clock_arrival {SS 261.5 TT 196.4 FF 160.3}
+set slice_clock_arrival {SS 260.8 TT 196.0 FF 160.0}
 set balance_step 15.0
 set balance_stages 48
-set hold_margin 5
+# Hold repair after the tree keeps 12 ps. Flat timing, whose mean clock
+# arrival counts the slices' registers, read the intake's input paths 2.5 ps
+# short at the slow corner with 5 ps here.
+set hold_margin 12
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over
