@@ -24,6 +24,7 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 include flow/slice.mk
 -include flow/top.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 -include scripts/checks.mk
 
@@ -62,12 +63,38 @@ ci: bench mutants ci-layout equiv-slice early
 	$(MAKE) ci-checks
 	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
 
-# Every level to GDS, the whole sign-off of each, and the project's own checks
-signoff: gds-slice views-slice gds-top
-	$(SIGNOFF) run signoff/mre_slice.toml --out $(SIGNOFF_OUT)/mre_slice
-	$(SIGNOFF) run signoff/mre_top.toml --out $(SIGNOFF_OUT)/mre_top
+# Both revisions to GDS, the whole sign-off of each level and the project's own checks
+# Revision A is built first, and each top runs after its slice's whole sign-off. The
+# runs of the two revisions can go side by side (make -k -j4 signoff). SIGNOFF_FLAGS
+# takes --release for a release run.
+SIGNOFF_FLAGS ?=
+REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.def SLICE_NETLIST=build/eco/slice/6_final.v \
+	SLICE_SPEF=build/eco/slice/views/mre_slice.spef SLICE_VIEW_LEF=build/eco/slice/views/mre_slice.lef RESET_RTL=build/eco/rtl \
+	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_eco/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_eco/report.json
+
+.PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b
+signoff: checks-rev-a checks-rev-b
+
+signoff-slice: gds-slice
+	$(SIGNOFF) run signoff/mre_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_slice
+
+signoff-top: signoff-slice gds-top
+	$(SIGNOFF) run signoff/mre_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_top
+
+signoff-slice-eco: signoff-slice eco-sources synth-eco-slice eco-slice views-eco-slice
+	$(SIGNOFF) run signoff/mre_slice_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_slice_eco
+
+signoff-top-eco: signoff-slice-eco gds-top gds-eco-top
+	$(SIGNOFF) run signoff/mre_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_top_eco
+
+checks-rev-a: signoff-slice signoff-top views-slice
 	$(MAKE) checks LEVEL=slice
 	$(MAKE) checks LEVEL=top
+
+checks-rev-b: signoff-slice-eco signoff-top-eco
+	$(MAKE) eco-count eco-count-bad
+	$(MAKE) checks LEVEL=slice $(REV_B_CHECKS)
+	$(MAKE) checks LEVEL=top $(REV_B_CHECKS)
 
 clean: $(CLEAN_TARGETS)
 

@@ -16,6 +16,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 CHECKS_OUT := build/checks
 CASES := tests/cases
 CHECK_SCRIPTS := scripts
+# RTL of the four-state reset check: revision B checks its patched copy
+RESET_RTL ?= rtl
 
 # Newest layout of each level: the final one once it exists, else the placed one
 stage_of = $(if $(wildcard build/$(1)/6_final.def),6_final,3_place)
@@ -94,7 +96,7 @@ define reset_run
 endef
 
 check-reset:
-	$(call reset_run,$(CHECKS_OUT)/reset_$(LEVEL),rtl)
+	$(call reset_run,$(CHECKS_OUT)/reset_$(LEVEL),$(RESET_RTL))
 	$(PYTHON) $(CHECK_SCRIPTS)/check_reset.py judge --level $(LEVEL) --log $(CHECKS_OUT)/reset_$(LEVEL)/sim.log
 
 check-reset-bad:

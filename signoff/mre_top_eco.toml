@@ -62,6 +62,7 @@ model = ["models/fakeram_256x128.v"]
 name = "mre_slice"
 lef = "build/eco/slice/views/mre_slice.lef"
 gds = "build/eco/slice/6_final.gds"
+report = "build/signoff/mre_slice_eco/report.json"
 lib = { slow = "build/eco/slice/views/mre_slice_ss.lib", typical = "build/eco/slice/views/mre_slice_tt.lib", fast = "build/eco/slice/views/mre_slice_ff.lib" }
 
 [[inserted]]
