@@ -341,8 +341,15 @@ gate banks of flops that load together under one enable, such as queue entries,
 the list row window and the staging words.
 
 The top's trunk runs along the north strip from the ``clk`` pin at the north
-centre to the eight slice clock pins, with equal length to each. It is balanced
-against the insertion delay that the slice views give. Each slice builds its own
+centre to the eight slice clock pins, with equal length to each: a root, two
+half buffers and four pair buffers, with a repeater on every trunk wire longer
+than 70 um and a buffer of its own above each slice clock pin. It is balanced
+against the insertion delay that the slice views give. The top's own registers
+hang on a tap beside each pair buffer. The 108 port registers behind the north
+inputs and ``fab_ready`` have a tap of their own at their centroid, fed from the
+``clk`` pin through a chain of delay stages that puts their mean arrival on the
+slices' mean, so that they are balanced among themselves and against the
+slices. Each slice builds its own
 tree from its clock pin, and the SRAM clock pins hang on the same tree as the
 flops. ``reg_clk`` has a small tree of its own at the west end of the north
 strip.
@@ -441,7 +448,8 @@ Top layout
 
 The north strip holds the intake at the centre, a spine register at the middle
 of each half, the credit and read-return registers and the register port at the
-west end. The spine runs east and west in the strip on M4 and M6. Just beside
+west end. The intake and the two spine registers each keep to the 67 um gap
+between two reserved M7 bands (see Layers and power), 60 um wide. The spine runs east and west in the strip on M4 and M6. Just beside
 the centre, one half's strip carries about 150 forward nets (descriptor, token,
 link state, control field and reset) and 4 x 35 return nets (credit, token done,
 control answer and 32 bits of read data), about 290 in all. The strip has about
@@ -476,6 +484,18 @@ The slice grid has M1 rails, M5 straps that also reach the macros' M4 supply
 stripes, and M6 straps that are the slice's supply pins. The top grid adds M7
 straps over the slices outside the reserved bands, which connect to the slices'
 M6 pins.
+
+Under a reserved band the strip's M1 and M2 rails run up to 17 um from the
+nearest M7 strap. Cells that draw much current are therefore kept out from
+under the bands: the intake and spine regions sit in the gaps between bands,
+the clock buffers that the tree builder puts under a band move to its nearer
+side, and so do the trunk's repeaters. With the intake spread over 80 um across
+two bands the top dropped 1.56% (run t02), and with these rules 0.68% (run t03).
+We also tried M5 straps under each band, joined by M6 straps to the M7 straps
+beside it. On the same top that layout read 3.3% (VDD) and 3.9% (VSS), with
+92 instead of 99 VDD pin shapes on M7, and 58 ps less setup and 35 ps less hold
+slack than without it. We did not find the cause of the higher drop, so the
+strip keeps M1, M2 and M7 (run record t03 gives the figures).
 
 The static IR-drop limit of 2% per rail is split between the levels, because
 their drops add: 1.2% (7.6 mV of 0.63 V) inside each slice and 0.8% (5.0 mV) in

@@ -117,3 +117,8 @@ $(SLICE_OUT)/6_final.png: $(SLICE_OUT)/6_final.def flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ \
 		PICTURE_ZOOM_FILE=$(SLICE_OUT)/6_final_channels.png $(OPENROAD) -exit flow/slice/picture.tcl \
 		> $(SLICE_OUT)/logs/6_final_picture.log 2>&1
+
+# Congestion map of the slice at global route, from the router's guides
+$(SLICE_OUT)/5_congestion.png: $(SLICE_OUT)/6_final.odb flow/slice/congestion_map.py
+	$(PYTHON_EXE) flow/slice/congestion_map.py $(SLICE_OUT)/5_1_grt.guide $(SLICE_OUT)/4_cts.def \
+		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@ | tee $(SLICE_OUT)/logs/5_congestion.log

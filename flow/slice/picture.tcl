@@ -15,7 +15,12 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(PICTURE_FILE)
+# A picture for the documents sets its width in pixels
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+} else {
+  save_image -resolution 0.1 $::env(PICTURE_FILE)
+}
 
 # The zoom spans both lane channels and the macro edges beside them, over
 # the lower third of the macros where the read data pins sit.

@@ -17,7 +17,12 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+# A picture for the documents sets its width in pixels
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+} else {
+  save_image -resolution 0.25 $::env(PICTURE_FILE)
+}
 
 if {[info exists ::env(PICTURE_ZOOM_FILE)]} {
   set block [ord::get_db_block]
