@@ -74,27 +74,35 @@ REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.
 
 .PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b
 signoff: checks-rev-a checks-rev-b
+	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "sign-off runs that did not pass: $$failed"; exit 1; fi
+
+# A sign-off run that fails is noted, and the rest still runs; make signoff fails at its end.
+signoff_run = rm -f $(SIGNOFF_OUT)/$(2).failed; mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(2) || echo $$? > $(SIGNOFF_OUT)/$(2).failed
 
 signoff-slice: gds-slice
-	$(SIGNOFF) run signoff/mre_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_slice
+	$(call signoff_run,mre_slice,mre_slice)
 
 signoff-top: signoff-slice gds-top
-	$(SIGNOFF) run signoff/mre_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_top
+	$(call signoff_run,mre_top,mre_top)
 
 signoff-slice-eco: signoff-slice eco-sources synth-eco-slice eco-slice views-eco-slice
-	$(SIGNOFF) run signoff/mre_slice_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_slice_eco
+	$(call signoff_run,mre_slice_eco,mre_slice_eco)
 
 signoff-top-eco: signoff-slice-eco gds-top gds-eco-top
-	$(SIGNOFF) run signoff/mre_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mre_top_eco
+	$(call signoff_run,mre_top_eco,mre_top_eco)
 
 checks-rev-a: signoff-slice signoff-top views-slice
-	$(MAKE) checks LEVEL=slice
-	$(MAKE) checks LEVEL=top
+	@rm -f $(SIGNOFF_OUT)/checks_slice.failed $(SIGNOFF_OUT)/checks_top.failed
+	$(MAKE) -k checks LEVEL=slice || touch $(SIGNOFF_OUT)/checks_slice.failed
+	$(MAKE) -k checks LEVEL=top || touch $(SIGNOFF_OUT)/checks_top.failed
 
 checks-rev-b: signoff-slice-eco signoff-top-eco
-	$(MAKE) eco-count eco-count-bad
-	$(MAKE) checks LEVEL=slice $(REV_B_CHECKS)
-	$(MAKE) checks LEVEL=top $(REV_B_CHECKS)
+	@rm -f $(SIGNOFF_OUT)/eco_count.failed $(SIGNOFF_OUT)/checks_slice_eco.failed $(SIGNOFF_OUT)/checks_top_eco.failed
+	$(MAKE) eco-count eco-count-bad || touch $(SIGNOFF_OUT)/eco_count.failed
+	$(MAKE) -k checks LEVEL=slice $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_eco.failed
+	$(MAKE) -k checks LEVEL=top $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_eco.failed
 
 clean: $(CLEAN_TARGETS)
 

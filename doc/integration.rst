@@ -1,0 +1,205 @@
+Mosbach-MRE integration
+=======================
+
+``mre_top`` is a hard block of 816.75 x 260.55 um (die area of
+``build/top/6_final.def``) that holds the fabric intake, the register port,
+the spine and eight placements of the hardened slice ``mre_slice``. The chip
+places it as one macro with its fabric side to the north, the egress queue
+managers to the south and the register port and test pins to the west. What
+is seen at the ports and registers is given in Mosbach-MRE interface.
+
+Revisions
+---------
+
+The block ships in two revisions. Revision A is the frozen design. Revision B
+adds source-member pruning by an ECO on revision A's routed slice. The top's
+netlist, placement and routing are revision A's in both, and only the slice
+inside changes. The slice keeps its pins and outline, so its LEF abstract is
+the same in both revisions (equal sha256 in the two hand-off manifests).
+
+================== ======================================= =======================================
+                   Revision A                              Revision B
+================== ======================================= =======================================
+Layout             ``make gds-slice views-slice gds-top``  ``make eco-slice views-eco-slice
+                                                           gds-eco-top``
+Hand-off folder    ``build/handoff/rev_a``                 ``build/handoff/rev_b``
+Sign-off           ``signoff/mre_slice.toml``,             ``signoff/mre_slice_eco.toml``,
+                   ``signoff/mre_top.toml``                ``signoff/mre_top_eco.toml``
+================== ======================================= =======================================
+
+``make handoff`` fills both folders through the layouts' own make rules, so
+a layout that is out of date is rebuilt first. Each folder has a ``MANIFEST``
+with the sha256 of every file and the corner or mode of each view.
+``make signoff`` builds both revisions and signs off every level.
+
+Pins
+----
+
+The signal pins are 0.024 um wide and 0.4 um deep (``flow/top/pins.tcl``).
+The counts and spans below are read from ``build/top/6_final.def``.
+
+=================================== ====== ===== ===== ===========================
+Group                               Edge   Layer Count Span (um)
+=================================== ====== ===== ===== ===========================
+``clk``                             north  M5    1     x = 408.40, die centre
+``rst_n``, ``fab_*``, ``lnk_*``     north  M5    109   x = 378.49 to 409.69
+``cpy_valid``, ``cpy_data``,        south  M5    864   x = 22.09 to 794.65, 108
+``cpy_ready``                                          below each slice
+register port, ``reg_clk``,         west   M4    85    y = 227.53 to 247.69
+``reg_rst_n``
+``scan_en``, ``test_mode``,         west   M4    38    y = 180.73 to 247.93
+``scan_in``, ``scan_out``
+``VDD``, ``VSS``                    area   M7    99,   straps over the whole height
+                                                 100
+=================================== ====== ===== ===== ===========================
+
+The north pins keep to a span of 60 um at the centre and the west pins to the
+top 80 um of the west edge (``flow/top/pins.tcl`` and
+``flow/top/settings.tcl``). Each copy pin stands straight below the slice pin
+that it serves, so every lane's 54 pins lie in front of its lane. The east
+edge has no pins.
+
+Clocks and modes
+----------------
+
+=========== ============ ============ ============ ================================
+Clock       Pin          ``func``     ``shift``    Notes
+=========== ============ ============ ============ ================================
+``clk``     north, M5    1.0 ns       10 ns        core, tree from the north centre
+``reg_clk`` west, M4     10 ns        10 ns        register port, asynchronous to
+                                                   ``clk``
+=========== ============ ============ ============ ================================
+
+Both clocks have 30 ps of setup and 8 ps of hold uncertainty and a limit of
+60 ps on the transition of every clock path, in both modes
+(``constraints/mre_top_func.sdc``, ``constraints/mre_top_shift.sdc``). In
+``func`` the chip holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` both
+are 1, both clocks run at 100 MHz, the tester drives the resets straight from
+``rst_n`` and ``reg_rst_n``, and chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]`` (18 chains, chain 1 on ``reg_clk`` and the rest on ``clk``).
+Both resets are asynchronous and active low, and each must be held for at
+least 30 ns (Mosbach-MRE interface, section Resets).
+
+Port budgets
+------------
+
+The budgets are the share of the period outside the block
+(``constraints/mre_top_ports.sdc``, checked at sign-off under
+``[[timing.port]]`` of ``signoff/mre_top.toml`` and
+``signoff/mre_top.limits.toml``). They count from the mean clock arrival at
+the block's registers, so the insertion delay inside the block is not charged
+to them. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and
+5 fF on every output.
+
+==================================== =========== ======================== ==============
+Ports                                Clock       Outside, max             Outside, min
+==================================== =========== ======================== ==============
+``fab_*``, ``lnk_*`` (in),           ``clk``     450 ps                   0
+``fab_ready`` (out)
+``cpy_ready`` (in), ``cpy_valid``,   ``clk``     500 ps                   0
+``cpy_data`` (out)
+``reg_req``, ``reg_wr``,             ``reg_clk`` 4 ns                     0
+``reg_addr``, ``reg_wdata`` (in),
+``reg_ack``, ``reg_rdata`` (out)
+``scan_in``, ``scan_out``            the chain's 0.1 ns in ``func``,      0
+                                     clock       4 ns in ``shift``
+``rst_n``, ``reg_rst_n``             none        1.0 ns to the            no hold check
+                                                 synchronizers
+==================================== =========== ======================== ==============
+
+For example, the chip may spend 450 ps of the cycle between its fabric
+registers and the ``fab_desc`` pins, and the block then keeps the other
+1,000 - 450 - 30 = 520 ps.
+
+Reserved M7 bands
+-----------------
+
+The chip's packet-buffer buses cross the block on M7. The top keeps eight
+bands free for them, one over the middle of each slice, each 532 tracks
+(34.048 um) wide (``flow/top/bands.tcl``). Together they hold 4,256 of the
+12,761 M7 tracks, 33.4% (``build/top/bands.rpt``). The routed top has no shape
+in them and 2,665 um of its own signal wire on M7 outside them
+(``build/top/6_final_bands.rpt``). The bands start at these x values (um):
+36.032, 137.536, 239.040, 340.608, 442.112, 543.616, 645.120 and 746.688. The
+top's LEF abstract blocks M1 to M6 over the whole block and leaves M7 open in
+the bands only.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the top's M7 straps, 0.544 um wide at a pitch of 5.4 um
+for each rail, with VDD and VSS 2.7 um apart, outside the bands
+(``flow/top/pdn.tcl``). Below them the top has M1 and M2 rails in the north
+strip and the channels, and the slices bring their own grid up to M6 straps,
+which the M7 straps meet through vias. The sign-off's IR analysis feeds each
+rail at every one of its M7 pin shapes (99 for VDD and 100 for VSS, as the
+note of its ir check says), so its figures hold where the chip's grid contacts
+every strap.
+
+The static IR-drop limit of 2% per rail is shared between the levels, because
+their drops add: the top may drop 0.8% and each slice 1.2%
+(``signoff/mre_top.limits.toml``, ``signoff/mre_slice.limits.toml``). The
+chip's own drop to the M7 straps comes on top of both. The slice read 0.27% on
+VDD (run ``s03``). The top read 1.48% on VDD and 1.56% on VSS in the north
+strip (run ``t02``). The intake has since moved between the two middle bands,
+and ``signoff/pending`` no longer lists the top's drop. This note does not
+quote a figure of the current top, which its next whole sign-off gives.
+
+Views
+-----
+
+Every view below is in both hand-off folders, under ``slice/``, ``top/`` and
+``constraints/``. The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C), each timing model written in a session of its own.
+
+======================== ========================== =========== ==================================
+View                     File                       Corner      Written by
+======================== ========================== =========== ==================================
+Slice layout             ``mre_slice.gds``          none        ``gds-slice`` or ``eco-slice``
+Slice netlist            ``mre_slice.v``            none        routing, or the ECO
+Slice abstract           ``mre_slice.lef``          none        ``views-slice`` or
+                                                                ``views-eco-slice``
+Slice timing model       ``mre_slice_ss.lib``,      SS, TT, FF  the same, from the flow SDC
+                         ``_tt.lib``, ``_ff.lib``               without driving cells
+Slice parasitics         ``mre_slice.spef``         every       the same
+Top layout               ``mre_top.gds``            none        ``gds-top`` or ``gds-eco-top``
+Top netlist              ``mre_top.v``              none        ``final-top``
+Top abstract             ``mre_top.lef``            none        ``handoff``
+Top timing model         ``mre_top_ss.lib``,        SS, TT, FF  ``handoff``, mode ``func``, on the
+                         ``_tt.lib``, ``_ff.lib``               slice model of the same corner
+Top parasitics           ``mre_top.spef``           every       ``final-top``
+Constraints              ``mre_{slice,top}_         none        ``func`` and ``shift``, with the
+                         {func,shift,ports}.sdc``               ports SDC that both source
+======================== ========================== =========== ==================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+netlists carry no supply pins. The kit ships the SRAMs as LEF and Liberty
+only, so ``fakeram_256x64`` and ``fakeram_256x128`` stay empty cells in both
+GDS files. The top's timing models read the functional constraints without
+their ``set_driving_cell`` line, because the model would count the driver into
+every arc. They leave out the bounds between ``reg_clk`` and ``clk``, which
+name a ``-to`` clock and lie inside the block. The constraints need the
+sign-off's helper ``/opt/signoff/sdc.tcl``, as the README in the folder says.
+
+As an example of the models, the smallest entry of the ``clk`` to
+``cpy_valid[0]`` arc reads 756 ps at SS, 562 ps at TT and 451 ps at FF in
+revision A (756.5, 562.5 and 450.9 ps in revision B). The figures include
+the clock's insertion delay inside the block, which the models carry in their
+arcs. Every clock-to-output table of the top's models (3,600 in each revision)
+falls from SS to TT to FF at its smallest entry, read from the models of
+``make handoff``.
+
+Source-member pruning
+---------------------
+
+Revision B adds the ``prune`` bit, bit 2 of each slice's ``CTRL`` register
+(offset 0x00 at ``0x1s00`` for slice ``s``, or ``0x1800`` for all slices). It
+is 0 after a core reset, and with it at 0 revision B behaves as revision A. In
+revision A the bit reads 0 and a write to it is ignored. The outcome of the
+bit is given in Mosbach-MRE interface, section Source-member pruning.
+
+The ECO is the script ``flow/eco/slice_eco.tcl`` with its edit procedures in
+``flow/eco/eco_edit.tcl``, run by ``make eco-slice`` on revision A's routed
+slice. The RTL and testbench changes stand in ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to a copy of the sources. The hand-off
+folder of revision B carries copies of all four in ``eco/``.
