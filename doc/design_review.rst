@@ -240,3 +240,60 @@ the specification.
      - ``stop`` (discard set while copies are offered and ``cpy_ready`` is low:
        the offered copies stay and the slice drains); ``ready`` (every offered
        copy is held unchanged until it transfers)
+
+Revision B
+----------
+
+Source-member pruning changes the lane and the slice control register. The
+cases below were settled in its specification (Mosbach-MRE interface,
+Source-member pruning) before the patch was written, and the testbench, which
+was written from that specification alone, turned up the gap in E5. Revision B
+had no review by engineers outside its design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A port entry naming the source port would still send the packet back out
+       of the port it came in on, since the requirements speak of the chosen
+       member only.
+     - medium
+     - The compare sits after the lane's port select, so port entries are
+       pruned too, at no extra cost.
+     - ``prune`` (a port entry and a LAG with the source as its only live
+       member)
+   * - E2
+     - A source with bit 7 set matched a card port on its lower seven bits.
+     - medium
+     - Only a source with bit 7 at 0 can match, since a card port is seven
+       bits.
+     - ``prune`` (sources 0xCA against card port 0x4A)
+   * - E3
+     - A group whose copies were all pruned would wait for credits in the
+       group FIFO and stall the intake with every ``cpy_ready`` low.
+     - high
+     - A pruned copy is handled as if its entry gave no copy, so such a group
+       takes no FIFO slot.
+     - ``prune`` (1,000 all-pruned groups per 1,000 cycles with every
+       ``cpy_ready`` low)
+   * - E4
+     - Software could not tell which copies followed a change of the bit.
+     - medium
+     - The window is specified: copies offered before ``reg_req`` keep the old
+       value, copies of descriptors accepted after ``reg_ack`` take the new
+       one, and only those between may go either way.
+     - ``prune_switch`` (the checker allows exactly that window);
+       ``prune_slices`` (each slice on its own)
+   * - E5
+     - A copy waiting in the group FIFO could be judged again at the FIFO
+       exit after the bit changed.
+     - low
+     - The lane decides at its member pick and the FIFO keeps the outcome.
+     - not observable at the pins with the interface's figures, so no run
+       checks it; listed as a gap of the testbench
