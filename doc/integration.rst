@@ -139,11 +139,11 @@ every strap.
 The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add: the top may drop 0.8% and each slice 1.2%
 (``signoff/mre_top.limits.toml``, ``signoff/mre_slice.limits.toml``). The
-chip's own drop to the M7 straps comes on top of both. The slice read 0.27% on
-VDD (run ``s03``). The top read 1.48% on VDD and 1.56% on VSS in the north
-strip (run ``t02``). The intake has since moved between the two middle bands,
-and ``signoff/pending`` no longer lists the top's drop. This note does not
-quote a figure of the current top, which its next whole sign-off gives.
+chip's own drop to the M7 straps comes on top of both. The slice reads 0.34%
+(run ``s05``) and the top 0.54% on VDD and 0.71% on VSS (run ``t03``), so the
+two levels add to 1.05% at most. Cells that draw much current in the north
+strip are kept out from under the bands, where the rails run up to 17 um from
+a strap (Mosbach-MRE plan, Layers and power).
 
 Views
 -----

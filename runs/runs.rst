@@ -27,4 +27,15 @@ s04    404fcfa   slice whole sign-off  +17.1     0          +19.8     0         
 b02    8b33cbe   mutants, coverage     n/a       n/a        n/a       n/a        n/a    n/a          ``b02_mutants_coverage``
 t02    7c96ab6   top GDS, whole        +49.4     0          +10.1     8 over     0      1,216 top    ``t02_top_signoff``
                  sign-off (f27c945)                                   reserve
+s05    328a1c9   slice GDS, whole      +31.6     0          +15.7     0          0      2,471        ``s05_slice_closure``
+                 sign-off (SIGNOFF
+                 PASS), clock slew
+t03x   (scratch) top experiments: grid  -42.7 to  n/a        -24.5 to  n/a        0      n/a          ``t03_top_closure``
+                 under the bands, rows  -316                  +10.2
+                 across the core, IR
+t03    4cf25ed   top GDS, whole        +53.8     0          +8.1      23 over    0      1,181 top    ``t03_top_closure``
+                 sign-off                                               reserve
+e01    b727f78   ECO on the slice      +33.0     0          +16.0     n/a        0      2,475        ``e01_eco_slice``
+                 (revision B), whole
+                 sign-off
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
