@@ -72,7 +72,7 @@ REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.
 	SLICE_SPEF=build/eco/slice/views/mre_slice.spef SLICE_VIEW_LEF=build/eco/slice/views/mre_slice.lef RESET_RTL=build/eco/rtl \
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_eco/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_eco/report.json
 
-.PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b
+.PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b top-layout
 signoff: checks-rev-a checks-rev-b
 	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "sign-off runs that did not pass: $$failed"; exit 1; fi
@@ -84,13 +84,18 @@ signoff_run = rm -f $(SIGNOFF_OUT)/$(2).failed; mkdir -p $(SIGNOFF_OUT); \
 signoff-slice: gds-slice
 	$(call signoff_run,mre_slice,mre_slice)
 
-signoff-top: signoff-slice gds-top
+# The top is placed on the routed slice's views, so they come first.
+top-layout: views-slice
+	$(MAKE) gds-top
+
+signoff-top: signoff-slice top-layout
 	$(call signoff_run,mre_top,mre_top)
 
 signoff-slice-eco: signoff-slice eco-sources synth-eco-slice eco-slice views-eco-slice
 	$(call signoff_run,mre_slice_eco,mre_slice_eco)
 
-signoff-top-eco: signoff-slice-eco gds-top gds-eco-top
+signoff-top-eco: signoff-slice-eco top-layout
+	$(MAKE) gds-eco-top
 	$(call signoff_run,mre_top_eco,mre_top_eco)
 
 checks-rev-a: signoff-slice signoff-top views-slice
