@@ -57,6 +57,8 @@ $(ECO_SLICE_OUT)/stamps/eco: $(ECO_SLICE_START) FORCE
 $(ECO_SLICE_OUT)/6_final.odb: $(ECO_SLICE_OUT)/stamps/eco
 	@mkdir -p $(ECO_SLICE_OUT)/logs
 	$(eco_slice_env) $(call pnr,flow/eco/slice_eco.tcl) 2>&1 | tee $(ECO_SLICE_OUT)/logs/6_eco.log
+	# The ECO keeps revision A's outline, so the floorplan check reads its report.
+	cp $(SLICE_OUT)/outline.rpt $(ECO_SLICE_OUT)/outline.rpt
 
 $(ECO_SLICE_OUT)/6_final.def: $(ECO_SLICE_OUT)/6_final.odb
 	@test -f $@

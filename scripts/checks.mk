@@ -125,10 +125,10 @@ check-timing:
 	@status=0; for mode in func shift; do \
 		$(call timing_env,$(SLICE_NETLIST)) MODE=$$mode REPORT_DIR=$(CHECKS_OUT)/timing_reports $(timing_run) \
 			> $(CHECKS_OUT)/timing_$$mode.log 2>&1 || status=1; \
-		grep -h '^parasitics\|^constraints\|^[a-z]* [a-z]* \(setup\|hold\):\|^budgets\|^PASS\|^Error' $(CHECKS_OUT)/timing_$$mode.log; \
-		grep -v 'share is' $(CHECKS_OUT)/timing_$$mode.log | grep '^FAIL'; \
-		grep 'share is' $(CHECKS_OUT)/timing_$$mode.log | head -n 20; \
-		grep -c 'share is' $(CHECKS_OUT)/timing_$$mode.log | sed 's/$$/ budget failures/'; \
+		grep -h '^parasitics\|^constraints\|^[a-z]* [a-z]* \(setup\|hold\):\|^budgets\|^PASS\|^Error' $(CHECKS_OUT)/timing_$$mode.log || true; \
+		grep -v 'share is' $(CHECKS_OUT)/timing_$$mode.log | grep '^FAIL' || true; \
+		grep 'share is' $(CHECKS_OUT)/timing_$$mode.log | head -n 20 || true; \
+		echo "$$(grep -c 'share is' $(CHECKS_OUT)/timing_$$mode.log || true) budget failures"; \
 	done; exit $$status
 
 # Each part of the check must fail on its own case, and each failure must name
