@@ -31,11 +31,14 @@ def chains_of(def_file, chain_count, macros, slice_chains=None):
         if traced is None:
             raise LayoutError("; ".join(floorplan.failures))
         length, inverters = len(traced[0]), traced[1]
+        invert = (length + inverters) % 2
+        # A slice's inversion already counts its own flops, each of which
+        # inverts, so only its length is added to the chain's.
         if block_pin is not None:
             inner_length, inner_invert = slice_chains[(k - 2) % 2]
             length += inner_length
-            inverters += inner_invert
-        chains.append((length, (length + inverters) % 2))
+            invert = (invert + inner_invert) % 2
+        chains.append((length, invert))
     return chains
 
 
