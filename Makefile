@@ -74,7 +74,7 @@ REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.
 
 .PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b top-layout
 signoff: checks-rev-a checks-rev-b
-	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null); \
+	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null || true); \
 	if [ -n "$$failed" ]; then echo "sign-off runs that did not pass: $$failed"; exit 1; fi
 
 # A sign-off run that fails is noted, and the rest still runs; make signoff fails at its end.

@@ -38,4 +38,7 @@ t03    4cf25ed   top GDS, whole        +53.8     0          +8.1      23 over   
 e01    b727f78   ECO on the slice      +33.0     0          +16.0     n/a        0      2,475        ``e01_eco_slice``
                  (revision B), whole
                  sign-off
+r01    9462a11   both revisions, clean  +53.8     0          +8.1      23 over    0      1,181 top    ``r01_closing_run``
+                 checkout, whole                                        reserve
+                 sign-off (--record)
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

@@ -3,32 +3,73 @@ mre_slice,bench_intake_per_kcycle,1000
 mre_slice,bench_lag4_intake_per_kcycle,500
 mre_slice,bench_lane_copies_per_kcycle,1000
 mre_slice,bench_latency_cycles,12
-mre_slice,cell_area_um2,2513.01
+mre_slice,cell_area_um2,2470.76
 mre_slice,core_area_um2,22290.4
 mre_slice,die_area_um2,22290.4
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.019815
+mre_slice,hold_slack_ns,0.01567
 mre_slice,period_ns,1
-mre_slice,power_mw,46.4065
-mre_slice,setup_slack_ns,0.01711
+mre_slice,power_mw,46.4148
+mre_slice,setup_slack_ns,0.031569
 mre_slice,synth_cells,11002
 mre_slice,timed_endpoints,15326
-mre_slice,wire_length_um,194621
+mre_slice,wire_length_um,192035
+mre_slice_eco,bench_intake_per_kcycle,1000
+mre_slice_eco,bench_lag4_intake_per_kcycle,500
+mre_slice_eco,bench_lane_copies_per_kcycle,1000
+mre_slice_eco,bench_latency_cycles,12
+mre_slice_eco,bench_prune_intake_per_kcycle,1000
+mre_slice_eco,bench_prune_latency_cycles,12
+mre_slice_eco,bench_prune_stopped_intake_per_kcycle,1000
+mre_slice_eco,cell_area_um2,2474.93
+mre_slice_eco,core_area_um2,22290.4
+mre_slice_eco,die_area_um2,22290.4
+mre_slice_eco,eco_cells,30
+mre_slice_eco,excepted_endpoints,0
+mre_slice_eco,exceptions,2
+mre_slice_eco,hold_slack_ns,0.015996
+mre_slice_eco,period_ns,1
+mre_slice_eco,power_mw,46.4181
+mre_slice_eco,setup_slack_ns,0.033005
+mre_slice_eco,synth_cells,11053
+mre_slice_eco,timed_endpoints,15330
+mre_slice_eco,wire_length_um,192878
 mre_top,bench_intake_per_kcycle,1000
 mre_top,bench_lag4_intake_per_kcycle,500
 mre_top,bench_lane_copies_per_kcycle,1000
 mre_top,bench_latency_cycles,12
-mre_top,cell_area_um2,1215.83
+mre_top,cell_area_um2,1180.78
 mre_top,core_area_um2,212363
 mre_top,die_area_um2,212804
 mre_top,excepted_endpoints,380
 mre_top,exceptions,12
-mre_top,hold_slack_ns,0.010112
+mre_top,hold_slack_ns,0.008099
 mre_top,max_delays_ns,1
 mre_top,period_ns,1
-mre_top,power_mw,374.252
-mre_top,setup_slack_ns,0.049447
+mre_top,power_mw,374.544
+mre_top,setup_slack_ns,0.053798
 mre_top,synth_cells,2458
 mre_top,timed_endpoints,7698
-mre_top,wire_length_um,286299
+mre_top,wire_length_um,284270
+mre_top_eco,bench_intake_per_kcycle,1000
+mre_top_eco,bench_lag4_intake_per_kcycle,500
+mre_top_eco,bench_lane_copies_per_kcycle,1000
+mre_top_eco,bench_latency_cycles,12
+mre_top_eco,bench_prune_intake_per_kcycle,1000
+mre_top_eco,bench_prune_latency_cycles,12
+mre_top_eco,bench_prune_stopped_intake_per_kcycle,1000
+mre_top_eco,cell_area_um2,1180.78
+mre_top_eco,core_area_um2,212363
+mre_top_eco,die_area_um2,212804
+mre_top_eco,eco_cells,0
+mre_top_eco,excepted_endpoints,380
+mre_top_eco,exceptions,12
+mre_top_eco,hold_slack_ns,0.008099
+mre_top_eco,max_delays_ns,1
+mre_top_eco,period_ns,1
+mre_top_eco,power_mw,374.57
+mre_top_eco,setup_slack_ns,0.053771
+mre_top_eco,synth_cells,2458
+mre_top_eco,timed_endpoints,7698
+mre_top_eco,wire_length_um,284270
