@@ -468,6 +468,18 @@ west         register port, ``reg_clk``, ``reg_rst_n``,  about 123
 The south pins of a slice take about one pin per 0.9 um of its 97 um, well
 within the M5 pitch of 48 nm.
 
+The channels between the slices and the margins at the west and east edges
+carry wires only. While the top is placed and repaired, its rows stand only in
+the south margin and the north strip, because cells in the channels crowded the
+channel mouths until global routing failed. The final stage then adds rows at
+every height that has none, over the channels and margins beside the slices,
+each under a hard placement blockage, so that the handed-off layout has a row at
+every height of the core and no cell may be placed in a channel. The sign-off's
+placement check needs rows at every height between the lowest and the highest
+(run record ``t04``). With those rows and blockages present from the floorplan
+on, the flow's repairs added 7,254 buffers and setup fell to -245 ps (run
+``t03``); we did not find the cause, so the rows come only at the end.
+
 Layers and power
 ----------------
 

@@ -89,11 +89,23 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_CTS_SCRIPTS)
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_ROUTE_SCRIPTS)
 	$(top_env) $(call pnr,flow/top/route.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_route.log
 
-$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/top/final.tcl
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/top/final.tcl flow/top/channel_rows.tcl
 	$(top_env) $(call pnr,flow/top/final.tcl) 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
 # Clock balance and timing at each corner, one corner a session as sign-off times them
 TOP_LATENCY_SCRIPTS := constraints/mre_top_func.sdc flow/top/latency.tcl flow/top/report.tcl flow/top/settings.tcl flow/common/corners.tcl
+# The rows step must refuse a layout with a cell at a height that has no row
+.PHONY: channel-rows-bad
+channel-rows-bad: $(TOP_OUT)/5_route.odb flow/top/channel_rows.tcl tests/cases/channel_rows_cell.tcl
+	@mkdir -p $(TOP_OUT)/bad
+	@if $(top_env) $(call pnr,tests/cases/channel_rows_cell.tcl) > $(TOP_OUT)/bad/channel_rows.log 2>&1; then \
+		tail -n 5 $(TOP_OUT)/bad/channel_rows.log; echo "the rows step accepted a damaged input"; exit 1; \
+	fi
+	grep '^moved\|FLOW FAIL' $(TOP_OUT)/bad/channel_rows.log
+	@grep -q 'FLOW FAIL: channel rows: .* stands at a height that had no row' $(TOP_OUT)/bad/channel_rows.log \
+		|| { echo "the rows step failed for another reason"; exit 1; }
+	@echo "the rows step failed on its damaged input, as it should"
+
 $(TOP_OUT)/6_final_balance_%.rpt: $(TOP_OUT)/6_final.def $(TOP_LATENCY_SCRIPTS)
 	$(top_env) SDC_FILE=$(abspath constraints/mre_top_func.sdc) LATENCY_CORNER=$(shell echo $* | tr a-z A-Z) SLICE_CORNER_LIB=$(abspath $(TOP_SLICE_VIEWS)/mre_slice_$*.lib) \
 		$(call pnr,flow/top/latency.tcl) > $(TOP_OUT)/logs/6_balance_$*.log 2>&1

@@ -6,6 +6,7 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/corners.tcl
+source $flow_dir/top/channel_rows.tcl
 set_thread_count $::env(THREADS)
 
 read_db $results/5_route.odb
@@ -31,6 +32,8 @@ foreach net [$block getNets] {
     fail_flow "net [$net getName] shares its name with an instance"
   }
 }
+
+add_channel_rows
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
