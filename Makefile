@@ -99,13 +99,15 @@ signoff-top-eco: signoff-slice-eco top-layout
 	$(call signoff_run,mre_top_eco,mre_top_eco)
 
 checks-rev-a: signoff-slice signoff-top views-slice
-	@rm -f $(SIGNOFF_OUT)/checks_slice.failed $(SIGNOFF_OUT)/checks_top.failed
+	@rm -f $(SIGNOFF_OUT)/checks_slice.failed $(SIGNOFF_OUT)/checks_top.failed $(SIGNOFF_OUT)/channel_rows.failed
+	$(MAKE) channel-rows-bad || touch $(SIGNOFF_OUT)/channel_rows.failed
 	$(MAKE) -k checks LEVEL=slice || touch $(SIGNOFF_OUT)/checks_slice.failed
 	$(MAKE) -k checks LEVEL=top || touch $(SIGNOFF_OUT)/checks_top.failed
 
 checks-rev-b: signoff-slice-eco signoff-top-eco
-	@rm -f $(SIGNOFF_OUT)/eco_count.failed $(SIGNOFF_OUT)/checks_slice_eco.failed $(SIGNOFF_OUT)/checks_top_eco.failed
+	@rm -f $(SIGNOFF_OUT)/eco_count.failed $(SIGNOFF_OUT)/eco_top_same.failed $(SIGNOFF_OUT)/checks_slice_eco.failed $(SIGNOFF_OUT)/checks_top_eco.failed
 	$(MAKE) eco-count eco-count-bad || touch $(SIGNOFF_OUT)/eco_count.failed
+	$(MAKE) eco-top-same eco-top-same-bad || touch $(SIGNOFF_OUT)/eco_top_same.failed
 	$(MAKE) -k checks LEVEL=slice $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_eco.failed
 	$(MAKE) -k checks LEVEL=top $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_eco.failed
 

@@ -7,7 +7,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.sv))
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(SLICE_RTL))
 
-.PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad clean-eco
+.PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad eco-top-same eco-top-same-bad clean-eco
 
 eco-sources: $(ECO_OUT)/stamps/sources
 synth-eco-slice: $(ECO_SLICE_OUT)/1_synth.v
@@ -117,6 +117,25 @@ eco-count-bad: $(ECO_SLICE_OUT)/6_final.def tests/cases/eco_cells_moved.sed
 	else \
 		echo "the count failed on its damaged input, as it should"; \
 	fi
+
+# Revision B's top keeps revision A's layout part by part: outline, rows,
+# pins, cells and places, nets and wires, supplies. The sign-off's [frozen]
+# table cannot compare a layout with an equal start, so this check stands in
+# for its placement, pins and outline.
+eco-top-same: $(ECO_TOP_OUT)/6_final.def
+	$(PYTHON_EXE) scripts/check_same_layout.py $(ECO_TOP_DEF) $< | tee $(ECO_TOP_OUT)/6_same_layout.rpt
+
+# The comparison must fail on a copy with one cell moved, and say so
+eco-top-same-bad: $(ECO_TOP_OUT)/6_final.def tests/cases/top_eco_moved.sed
+	@mkdir -p $(ECO_OUT)/bad
+	sed -f tests/cases/top_eco_moved.sed $< > $(ECO_OUT)/bad/top_6_final.def
+	@if $(PYTHON_EXE) scripts/check_same_layout.py $(ECO_TOP_DEF) $(ECO_OUT)/bad/top_6_final.def > $(ECO_OUT)/bad/top_same.log; then \
+		cat $(ECO_OUT)/bad/top_same.log; echo "the comparison passed a damaged input"; exit 1; \
+	fi
+	grep '^FAIL' $(ECO_OUT)/bad/top_same.log
+	@grep -q '^FAIL cells and their places differ' $(ECO_OUT)/bad/top_same.log \
+		|| { echo "the comparison did not name the moved cell's part"; exit 1; }
+	@echo "the comparison failed on its damaged input, as it should"
 
 CLEAN_TARGETS += clean-eco
 clean-eco:
