@@ -41,4 +41,8 @@ e01    b727f78   ECO on the slice      +33.0     0          +16.0     n/a       
 r01    9462a11   both revisions, clean  +53.8     0          +8.1      23 over    0      1,181 top    ``r01_closing_run``
                  checkout, whole                                        reserve
                  sign-off (--record)
+t04    66356d3   top final stage with  +53.8     0          +8.1      23 over    0      1,181 top    ``t04_channel_rows``
+                 channel rows, whole                                    reserve
+                 sign-off (SIGNOFF
+                 PASS)
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
