@@ -15,7 +15,12 @@ The block ships in two revisions. Revision A is the frozen design. Revision B
 adds source-member pruning by an ECO on revision A's routed slice. The top's
 netlist, placement and routing are revision A's in both, and only the slice
 inside changes. The slice keeps its pins and outline, so its LEF abstract is
-the same in both revisions (equal sha256 in the two hand-off manifests).
+the same in both revisions (equal sha256 in the two hand-off manifests of
+release 1.0, run ``r02``).
+
+Release 1.0 is commit ``f8ed331``: both revisions signed off at both levels
+with the release bars, and both hand-off folders built, from a clean checkout
+(run record ``r02``).
 
 ================== ======================================= =======================================
                    Revision A                              Revision B
@@ -123,6 +128,12 @@ in them and 2,665 um of its own signal wire on M7 outside them
 36.032, 137.536, 239.040, 340.608, 442.112, 543.616, 645.120 and 746.688. The
 top's LEF abstract blocks M1 to M6 over the whole block and leaves M7 open in
 the bands only.
+
+The channels between the slices (4.05 um) and the west and east margins
+beside them carry wires only. In the top's DEF they have rows at every height,
+each under a hard placement blockage, so an incremental placement at chip level
+puts no cell there; the top's cells stand in the south margin and the north
+strip (Mosbach-MRE plan, section Top layout).
 
 Supplies and IR drop
 --------------------

@@ -45,4 +45,9 @@ t04    66356d3   top final stage with  +53.8     0          +8.1      23 over   
                  channel rows, whole                                    reserve
                  sign-off (SIGNOFF
                  PASS)
+r02    f8ed331   release 1.0: both      +53.8     0          +8.1      23 over    0      1,181 top    ``r02_release``
+                 revisions, clean                                       reserve
+                 checkout, --release,
+                 four SIGNOFF PASS,
+                 make handoff
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
