@@ -477,8 +477,12 @@ each under a hard placement blockage, so that the handed-off layout has a row at
 every height of the core and no cell may be placed in a channel. The sign-off's
 placement check needs rows at every height between the lowest and the highest
 (run record ``t04``). With those rows and blockages present from the floorplan
-on, the flow's repairs added 7,254 buffers and setup fell to -245 ps (run
-``t03``); we did not find the cause, so the rows come only at the end.
+on, the repair after global routing found 762 long wires instead of 2, added
+6,966 buffers instead of 645, and setup fell to -331 ps, worst on the scan and
+scan-enable nets between the west pins and the far slices (scratch run
+``t04x``; run ``t03`` saw the same with -245 ps). We read this as the repair
+putting buffers along the wires over the slices into the channel rows, which
+the blockages then refuse, so the rows come only at the end.
 
 Layers and power
 ----------------

@@ -102,5 +102,6 @@ What the release leaves
   draws them (46 of 230 in the slice, 443 of 2,214 at the top).
 * Revision B's top is judged by ``[frozen]`` on ports, netlist and clock tree
   only; the project's own comparison stands in for placement, pins and outline.
-* The top's channel rows are added at the final stage only (run ``t04``).
+* The top's channel rows are added at the final stage only (run ``t04``;
+  why, in scratch run ``t04x`` of the same record).
 * Design review case E5 is not observable at the pins, so no run checks it.

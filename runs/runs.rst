@@ -50,4 +50,7 @@ r02    f8ed331   release 1.0: both      +53.8     0          +8.1      23 over  
                  checkout, --release,
                  four SIGNOFF PASS,
                  make handoff
+t04x   (scratch) rows from the          -331.1    -23,586    n/a       n/a        n/a    n/a          ``t04_channel_rows``
+                 floorplan on, through
+                 global-route repair
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

@@ -41,8 +41,31 @@ with ``FLOW FAIL: channel rows: _2735_ stands at a height that had no row``.
 
 Placement and repair still run on the rows of the south margin and the north
 strip only. Run ``t03`` had rows and blockages from the floorplan on, and the
-repairs then added 7,254 buffers and lost 245 ps of setup; that cause was not
-found.
+repairs then added 7,254 buffers and lost 245 ps of setup.
+
+Scratch run ``t04x`` (after the release run ``r02``, in a copy of commit
+``ec1557e`` with this rows step called at the end of the floorplan, after the
+power grid, and the flow run through global routing with 8 threads) read where
+that loss comes from. Placement and the tree lost some slack but stayed
+positive (setup +17.6 ps against the release's +39.5 ps at ``3_place``, with
+29,764 um of legalizer displacement against 20,568; +1.0 ps against +16.9 ps
+at ``4_cts``). The repair after global routing then differed:
+
+=========================================== ============ ==============
+After global routing                        ``r02``      ``t04x``
+=========================================== ============ ==============
+long wires found by the repair              2            762
+nets into or over blocks to sharpen         509          4,432
+buffers inserted                            645          6,966
+setup after the repair, slow corner         +14.9 ps     -331.1 ps
+=========================================== ============ ==============
+
+The worst paths of ``t04x`` run between the west edge's scan and scan-enable
+pins and the far slices (``scan_en`` to ``u_slice_4/scan_en`` -331 ps,
+``u_slice_6/scan_out[1]`` to ``scan_out[15]`` -267 ps). We read this as the
+repair placing buffers along the wires over the slices wherever rows stand,
+here in the blocked channel rows, from which legalization then moves them away.
+The rows therefore come only at the final stage.
 
 Nothing else in the layout changed: the DEF differs from run ``r01``'s only in
 its rows and blockages, and the GDS only in 7,627 rectangles on the kit's
