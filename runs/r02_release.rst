@@ -100,11 +100,11 @@ What the release leaves
 
 * DRC at both levels runs the deck on a sample of windows, as the sign-off
   draws them (46 of 230 in the slice, 443 of 2,214 at the top). After the
-  release run, two further draws (``signoff run ... --only drc --seed 2`` and
-  ``--seed 3``) on the same layouts in the working tree passed at both levels,
-  each on as many windows again (``build/signoff/drc_slice_seed2`` and so on);
-  how far the draws overlap was not counted, and revision B's layouts were not
-  drawn again.
+  release run, two further draws of revision A's layouts (``signoff run ...
+  --only drc --seed 2`` and ``--seed 3``) and one of revision B's
+  (``--seed 2``), on the same layouts in the working tree, passed at both
+  levels, each on as many windows again (``build/signoff/drc_slice_seed2`` and
+  so on); how far the draws overlap was not counted.
 * Revision B's top is judged by ``[frozen]`` on ports, netlist and clock tree
   only; the project's own comparison stands in for placement, pins and outline.
 * The top's channel rows are added at the final stage only (run ``t04``;
