@@ -16,8 +16,9 @@ TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ff.lib
 TOP_SLICE_GDS ?= build/slice/6_final.gds
 
-# The top runs beside the slice, so it takes fewer threads.
-TOP_THREADS ?= 4
+# The release's layouts were built with 8 threads at both levels; another
+# count lays out a different top.
+TOP_THREADS ?= 8
 
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=mre_top \
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
