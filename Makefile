@@ -6,6 +6,11 @@ SHELL := /bin/bash
 
 # Runs repeat exactly only with a fixed thread count.
 THREADS ?= 8
+
+# Core period of the grade in ps, which every constraint file reads: 1000, or
+# 909 for the 1.1 GHz grade, whose targets set it themselves.
+MRE_PERIOD ?= 1000
+export MRE_PERIOD
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -25,6 +30,7 @@ include flow/slice.mk
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 
 -include scripts/checks.mk
 
@@ -73,7 +79,7 @@ REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_eco/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_eco/report.json
 
 .PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b top-layout
-signoff: checks-rev-a checks-rev-b
+signoff: checks-rev-a checks-rev-b checks-1100
 	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null || true); \
 	if [ -n "$$failed" ]; then echo "sign-off runs that did not pass: $$failed"; exit 1; fi
 

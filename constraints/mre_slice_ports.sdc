@@ -20,20 +20,30 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Spine, link state, control and reset from the top
-set top_inputs [get_ports {rst slice_id* spn_valid spn_token spn_data* lst_valid lst_lag* lst_down ctl_valid ctl_write ctl_addr* ctl_wdata*}]
-set_input_delay {*}$outside -max 600 $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
+# Spine and reset from the top
+set spine_inputs [get_ports {rst slice_id* spn_valid spn_token spn_data*}]
+set_input_delay {*}$outside -max $budget(spine) $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+# Link state from the north pins
+set link_inputs [get_ports {lst_valid lst_lag* lst_down}]
+set_input_delay {*}$outside -max $budget(link) $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+
+# Control field from the register core
+set control_inputs [get_ports {ctl_valid ctl_write ctl_addr* ctl_wdata*}]
+set_input_delay {*}$outside -max $budget(control) $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 
 # Credits, token completion and register answers to the top
 set top_outputs [get_ports {crd_return tok_done ctl_rvalid ctl_rdata*}]
-set_output_delay {*}$outside -max 600 $top_outputs
+set_output_delay {*}$outside -max $budget(answers) $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
 # Copies to the egress queue managers
-set_input_delay {*}$outside -max 600 [get_ports cpy_ready*]
+set_input_delay {*}$outside -max $budget(copy_ready) [get_ports cpy_ready*]
 set_input_delay {*}$outside -min 0 [get_ports cpy_ready*]
-set_output_delay {*}$outside -max 600 [get_ports {cpy_valid* cpy_data*}]
+set_output_delay {*}$outside -max $budget(copies) [get_ports {cpy_valid* cpy_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {cpy_valid* cpy_data*}]
 
 # Scan chains, on clk. The mode sets scan_outside.

@@ -1,6 +1,8 @@
 # mre_top, for synthesis and layout
 
-create_clock -name clk -period 1000 [get_ports clk]
+# The grade's core period in ps comes from the build and the sign-off configuration.
+set core_period $::env(MRE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -9,8 +11,8 @@ set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Clock-path transition limit (plan, Clocking: clock transition). One tree serves every mode, so every mode
-# holds the limit that the 1 ns functional period sets.
-set_max_transition 60 -clock_path [get_clocks {clk reg_clk}]
+# holds the limit that the functional period sets.
+set_max_transition [expr {0.06 * $core_period}] -clock_path [get_clocks {clk reg_clk}]
 
 # scan_en and test_mode are left free here, so that the shift paths between flops are timed at the core period and get hold repair.
 

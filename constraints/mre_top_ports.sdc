@@ -44,12 +44,12 @@ set_output_delay {*}$outside_reg -min 0 [get_ports {reg_ack reg_rdata*}]
 # Crossings between clk and reg_clk
 # Every path from reg_clk to clk ends in a synchronizer (request, register-side reset) or in address and data that the request
 # qualifies and that stay still while it is up. Bound them to one core period so that they settle before the qualifier is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks; the bound above stays.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Every path from clk to reg_clk ends in a synchronizer (acknowledge, core reset state) or in read data that the acknowledge
 # qualifies and that stays still while it is up. Bound them to one core period as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold has no meaning between asynchronous clocks; the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
@@ -59,11 +59,11 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # rst_n goes only into its synchronizer, whose stages assert at once, so the assertion passes through them to the
 # retiming flops behind. In test mode it reaches those flops straight. Bound it as a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so a hold check against clk means nothing; the bound above stays.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n goes only into its synchronizer on reg_clk and, like rst_n, on to the retiming flops. Bound it as a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n is asynchronous, so a hold check against reg_clk means nothing; the bound above stays.
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -1,14 +1,16 @@
 # Hand-off views of both revisions for chip integration
 
 HANDOFF_OUT := build/handoff
-HANDOFF_A := $(HANDOFF_OUT)/rev_a
+HANDOFF_A ?= $(HANDOFF_OUT)/rev_a
 HANDOFF_B := $(HANDOFF_OUT)/rev_b
-HANDOFF_WORK := $(HANDOFF_OUT)/work
+HANDOFF_WORK ?= $(HANDOFF_OUT)/work
+HANDOFF_A_TITLE ?= revision A (frozen design)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= 4
 
 # Each mode's SDC and the ports SDC that both modes of a level source
-HANDOFF_SDC := $(foreach level,slice top,$(foreach part,func shift ports,constraints/mre_$(level)_$(part).sdc))
+HANDOFF_SDC := $(foreach level,slice top,$(foreach part,func shift ports,constraints/mre_$(level)_$(part).sdc)) \
+	constraints/mre_slice_budgets.sdc
 HANDOFF_ECO := $(sort $(wildcard flow/eco/*.tcl eco/*.patch))
 
 handoff_views = $(foreach level,slice top,$(addprefix $(1)/$(level)/mre_$(level),.gds .v .lef .spef $(HANDOFF_CORNERS:%=_%.lib)))
@@ -17,8 +19,9 @@ HANDOFF_A_FILES := $(call handoff_views,$(HANDOFF_A)) $(call handoff_constraints
 HANDOFF_B_FILES := $(call handoff_views,$(HANDOFF_B)) $(call handoff_constraints,$(HANDOFF_B)) \
 	$(addprefix $(HANDOFF_B)/eco/,$(notdir $(HANDOFF_ECO)))
 
-.PHONY: handoff clean-handoff
+.PHONY: handoff handoff-rev-a clean-handoff
 handoff: $(HANDOFF_A)/MANIFEST $(HANDOFF_B)/MANIFEST
+handoff-rev-a: $(HANDOFF_A)/MANIFEST
 
 define handoff_copy
 	@mkdir -p $(@D)
@@ -87,11 +90,18 @@ $(HANDOFF_OUT)/%/top/mre_top.spef: $(TOP_OUT)/6_final.def
 $(HANDOFF_OUT)/%/constraints/README: flow/handoff/constraints.rst
 	$(handoff_copy)
 
+# The hand-off's constraints hold the grade's core period itself.
+define handoff_sdc
+	@mkdir -p $(@D)
+	sed 's/^set core_period \$$::env(MRE_PERIOD)$$/set core_period $(MRE_PERIOD)/' $< > $@
+	! grep -q 'MRE_PERIOD' $@
+endef
+
 $(HANDOFF_A)/constraints/%.sdc: constraints/%.sdc
-	$(handoff_copy)
+	$(handoff_sdc)
 
 $(HANDOFF_B)/constraints/%.sdc: constraints/%.sdc
-	$(handoff_copy)
+	$(handoff_sdc)
 
 # Top abstract
 # Revision B keeps revision A's routed top and the slice's pins and outline,
@@ -152,7 +162,7 @@ define handoff_manifest
 			top/*.v) view="top netlist after routing, slices as mre_slice instances, without supply pins" ;; \
 			slice/*.lef) view="slice LEF abstract" ;; \
 			top/*.lef) view="top LEF abstract, M7 open in the reserved bands" ;; \
-			slice/*.lib) view="slice timing model, $$(corner $$file), flow constraints (clk 1 ns, scan_en free)" ;; \
+			slice/*.lib) view="slice timing model, $$(corner $$file), flow constraints (clk $(MRE_PERIOD) ps, scan_en free)" ;; \
 			top/*.lib) view="top timing model, $$(corner $$file), mode func, on the slice model of that corner" ;; \
 			*.spef) view="extracted parasitics, one rule set for every corner" ;; \
 			*_func.sdc) view="mode func" ;; \
@@ -170,7 +180,7 @@ define handoff_manifest
 endef
 
 $(HANDOFF_A)/MANIFEST: $(HANDOFF_A_FILES) flow/handoff.mk
-	$(call handoff_manifest,$(HANDOFF_A_FILES),revision A (frozen design))
+	$(call handoff_manifest,$(HANDOFF_A_FILES),$(HANDOFF_A_TITLE))
 
 $(HANDOFF_B)/MANIFEST: $(HANDOFF_B_FILES) flow/handoff.mk
 	$(call handoff_manifest,$(HANDOFF_B_FILES),revision B (source-member pruning by ECO on the routed slice))

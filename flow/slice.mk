@@ -23,13 +23,13 @@ picture-slice: $(SLICE_OUT)/3_place.png
 
 # Stamps hold the hash of each stage's inputs
 $(SLICE_OUT)/stamps/synth: FORCE
-	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SYNTH_INPUTS),$(THREADS))
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SYNTH_INPUTS),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/floorplan: $(SLICE_OUT)/1_synth.v FORCE
-	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS),$(THREADS))
+	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/place: $(SLICE_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS),$(THREADS))
+	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS),$(THREADS) $(MRE_PERIOD))
 
 # Synthesis
 $(SLICE_OUT)/1_synth.v: $(SLICE_OUT)/stamps/synth
@@ -84,8 +84,8 @@ $(SLICE_VIEWS)/mre_slice_tt.lib $(SLICE_VIEWS)/mre_slice_ff.lib: $(SLICE_VIEWS)/
 		VIEW_CORNER=$(shell echo $* | tr a-z A-Z) THREADS=2 $(call pnr,flow/slice/views.tcl) > $(SLICE_OUT)/logs/views_$*.log 2>&1
 
 # Clock tree, routing and the final database
-SLICE_CTS_SCRIPTS := $(addprefix flow/slice/,cts.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl)
-SLICE_ROUTE_SCRIPTS := $(addprefix flow/slice/,route.tcl channels.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl)
+SLICE_CTS_SCRIPTS := $(addprefix flow/slice/,cts.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl vt_swap.tcl)
+SLICE_ROUTE_SCRIPTS := $(addprefix flow/slice/,route.tcl channels.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl vt_swap.tcl)
 
 .PHONY: cts-slice route-slice gds-slice final-slice
 cts-slice: $(SLICE_OUT)/4_cts.odb

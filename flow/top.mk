@@ -35,14 +35,14 @@ picture-top: $(TOP_OUT)/3_place.png
 
 # Stamps hold the hash of each stage's inputs
 $(TOP_OUT)/stamps/synth: FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_SOURCED) $(SYNTH_INPUTS),$(TOP_THREADS))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_SOURCED) $(SYNTH_INPUTS),$(TOP_THREADS) $(MRE_PERIOD))
 
 # The slice views are hashed but not remade here: make views-slice writes them.
 $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
-	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_THREADS))
+	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD))
 
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)

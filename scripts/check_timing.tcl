@@ -21,8 +21,10 @@ proc finish {} {
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
 set slices 8
-set inside_ps 400.0
-set outside_ps 600.0
+
+# Partition budgets of the grade, as the slice's constraints take them
+set core_period $::env(MRE_PERIOD)
+source constraints/mre_slice_budgets.sdc
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : ""}]
 if {$report_dir ne ""} {
   file mkdir $report_dir
@@ -205,10 +207,22 @@ foreach corner {slow fast} {
 }
 
 # Partition budgets, in the functional mode at the slow corner
-# A slice's ports are timed alone with 600 ps outside and 400 ps inside, so in
-# the flat design the top's share of every path through a slice pin must fit
-# 600 ps, and the slice's share must fit 400 ps, from the mean clock arrival
-# at the slice's registers.
+# A slice's ports are timed alone with the top's share of each pin group
+# outside and the rest of the period inside, so in the flat design the top's
+# share of every path into a slice pin must fit its group's budget, and the
+# slice's share of every path out of one must fit the rest, from the mean
+# clock arrival at the slice's registers.
+proc pin_group {name} {
+  foreach {pattern group} {
+    {^(rst|spn_)} spine {^lst_} link {^ctl_(valid|write|addr|wdata)} control
+    {^(crd_return|tok_done|ctl_rvalid|ctl_rdata)} answers {^cpy_ready} copy_ready {^cpy_(valid|data)} copies
+  } {
+    if {[regexp $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
+}
 proc slice_clock_mean {prefix} {
   set sum 0.0
   set count 0
@@ -252,6 +266,7 @@ if {$mode eq "func"} {
   set checked 0
   set untimed 0
   set worst_share [dict create]
+  set group_share [dict create]
   for {set index 0} {$index < $slices} {incr index} {
     set prefix u_slice_$index/
     set latency [slice_clock_mean $prefix]
@@ -269,10 +284,18 @@ if {$mode eq "func"} {
       incr checked
       lassign $arrival time leaf
       set share [expr {$time - $latency}]
-      set limit [expr {$direction eq "input" ? $outside_ps : $inside_ps}]
+      set group [pin_group $name]
+      if {$group eq ""} {
+        fail "$prefix$name belongs to no budget group"
+        continue
+      }
+      set limit [expr {$direction eq "input" ? $budget($group) : $core_period - $budget($group)}]
       set side [expr {$direction eq "input" ? "top" : "slice"}]
       if {![dict exists $worst_share $side] || $share > [lindex [dict get $worst_share $side] 0]} {
         dict set worst_share $side [list $share $prefix$name]
+      }
+      if {![dict exists $group_share $group] || $share > [lindex [dict get $group_share $group] 0]} {
+        dict set group_share $group [list $share $prefix$name $side $limit]
       }
       if {$share > $limit} {
         set path [lindex [find_timing_paths -through $leaf -path_delay max -corner slow] 0]
@@ -288,6 +311,10 @@ if {$mode eq "func"} {
   puts "budgets: $checked slice pins checked, $untimed with no timed path"
   dict for {side worst} $worst_share {
     puts [format "budgets: largest %s share %.1f ps at %s" $side {*}$worst]
+  }
+  dict for {group worst} $group_share {
+    lassign $worst share pin side limit
+    puts [format "budgets: %s pins, largest %s share %.1f ps of %.0f ps at %s" $group $side $share $limit $pin]
   }
   if {$checked == 0} {
     fail "no slice pin has a timed path"

@@ -14,22 +14,27 @@ endif
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_OUT := build/checks
+# Core period of the grade in ps, for the constraints
+MRE_PERIOD ?= 1000
+export MRE_PERIOD
 CASES := tests/cases
 CHECK_SCRIPTS := scripts
 # RTL of the four-state reset check: revision B checks its patched copy
 RESET_RTL ?= rtl
 
 # Newest layout of each level: the final one once it exists, else the placed one
-stage_of = $(if $(wildcard build/$(1)/6_final.def),6_final,3_place)
-SLICE_STAGE = $(call stage_of,slice)
-TOP_STAGE = $(call stage_of,top)
-SLICE_DEF = build/slice/$(SLICE_STAGE).def
-TOP_DEF = build/top/$(TOP_STAGE).def
-SLICE_NETLIST = build/slice/$(SLICE_STAGE).v
-TOP_NETLIST = build/top/$(TOP_STAGE).v
-SLICE_SPEF = build/slice/views/mre_slice.spef
-TOP_SPEF = build/top/6_final.spef
-SLICE_VIEW_LEF ?= $(or $(TOP_SLICE_LEF),build/slice/views/mre_slice.lef)
+SLICE_OUT ?= build/slice
+TOP_OUT ?= build/top
+stage_of = $(if $(wildcard $(1)/6_final.def),6_final,3_place)
+SLICE_STAGE = $(call stage_of,$(SLICE_OUT))
+TOP_STAGE = $(call stage_of,$(TOP_OUT))
+SLICE_DEF = $(SLICE_OUT)/$(SLICE_STAGE).def
+TOP_DEF = $(TOP_OUT)/$(TOP_STAGE).def
+SLICE_NETLIST = $(SLICE_OUT)/$(SLICE_STAGE).v
+TOP_NETLIST = $(TOP_OUT)/$(TOP_STAGE).v
+SLICE_SPEF = $(SLICE_OUT)/views/mre_slice.spef
+TOP_SPEF = $(TOP_OUT)/6_final.spef
+SLICE_VIEW_LEF ?= $(or $(TOP_SLICE_LEF),$(SLICE_OUT)/views/mre_slice.lef)
 LEVEL_DEF = $(if $(filter top,$(LEVEL)),$(TOP_DEF),$(SLICE_DEF))
 LEVEL_ODB = $(LEVEL_DEF:.def=.odb)
 
@@ -63,7 +68,7 @@ check-floorplan:
 
 check-floorplan-bad:
 	@mkdir -p $(CHECKS_OUT)/bad/floorplan_$(LEVEL)
-	cp build/$(LEVEL)/outline.rpt $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/
+	cp $(dir $(LEVEL_DEF))outline.rpt $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/
 	sed -f $(CASES)/floorplan_$(LEVEL).sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/layout.def
 	sed -f $(CASES)/settings_layers.sed flow/$(LEVEL)/settings.tcl > $(CHECKS_OUT)/bad/floorplan_$(LEVEL)/settings.tcl
 	$(call must_fail,PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py \

@@ -10,10 +10,12 @@ gds = "build/eco/slice/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_slice_func.sdc"]
+vars = { MRE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mre_slice_shift.sdc"]
+vars = { MRE_PERIOD = "1000" }
 
 # Partition budgets: 600 ps outside on every port to the top's spine and strip
 [[timing.port]]

@@ -12,10 +12,12 @@ gds = "build/eco/top/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_top_func.sdc"]
+vars = { MRE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mre_top_shift.sdc"]
+vars = { MRE_PERIOD = "1000" }
 
 # Interface budgets in shift mode, as in the functional mode
 [[timing.port]]

@@ -5,6 +5,7 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/timing_report.tcl
+source $flow_dir/common/vt_swap.tcl
 source $flow_dir/slice/settings.tcl
 set_thread_count $::env(THREADS)
 
@@ -91,6 +92,9 @@ report_stage_timing $results/4_cts_before_repair.rpt
 
 # Repair at both corners
 repair_timing -setup -setup_margin $setup_margin
+if {$sequential_vt_margin ne "" && [swap_sequential_vt $sequential_vt_margin]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_legal

@@ -5,6 +5,7 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/timing_report.tcl
+source $flow_dir/common/vt_swap.tcl
 source $flow_dir/slice/settings.tcl
 source $flow_dir/slice/channels.tcl
 set_thread_count $::env(THREADS)
@@ -33,6 +34,9 @@ report_stage_timing $results/5_1_grt_before_repair.rpt
 # Repair on global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$sequential_vt_margin ne "" && [swap_sequential_vt $sequential_vt_margin]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -63,6 +63,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # hold some ps worse than the slice alone, so hold repair keeps 25 ps in hand.
 set setup_margin 5
 set hold_margin 25
+# The 1.1 GHz grade moves the flops and clock gates at the ends of paths under
+# 20 ps to SLVT as well; the 1.0 GHz grade has no need of it.
+set sequential_vt_margin [expr {$::env(MRE_PERIOD) < 1000 ? 20 : ""}]
 
 # Routing
 # M6 keeps more of its tracks: its supply straps already take a share, and

@@ -1,0 +1,47 @@
+# The 1.1 GHz grade: revision A's RTL laid out again for a 909 ps core clock,
+# in revision A's outline, with its pins, in build folders of its own
+
+GRADE_OUT := build/grade
+GRADE_PERIOD := 909
+GRADE_SLICE_OUT := $(GRADE_OUT)/slice
+GRADE_TOP_OUT := $(GRADE_OUT)/top
+GRADE_VARS := MRE_PERIOD=$(GRADE_PERIOD) SLICE_OUT=$(GRADE_SLICE_OUT) TOP_OUT=$(GRADE_TOP_OUT) \
+	TOP_SLICE_VIEWS=$(GRADE_SLICE_OUT)/views TOP_SLICE_GDS=$(GRADE_SLICE_OUT)/6_final.gds
+GRADE_CHECKS = $(GRADE_VARS) CHECKS_OUT=build/checks/grade \
+	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_1100/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_1100/report.json
+
+.PHONY: gds-slice-1100 views-slice-1100 gds-top-1100 pictures-1100 signoff-slice-1100 signoff-top-1100 checks-1100 clean-grade
+
+gds-slice-1100:
+	$(MAKE) $(GRADE_VARS) gds-slice final-slice
+
+views-slice-1100:
+	$(MAKE) $(GRADE_VARS) views-slice
+
+gds-top-1100: views-slice-1100
+	$(MAKE) $(GRADE_VARS) gds-top final-top pictures-top
+
+pictures-1100:
+	$(MAKE) $(GRADE_VARS) final-slice pictures-top
+
+signoff-slice-1100: gds-slice-1100
+	$(call signoff_run,mre_slice_1100,mre_slice_1100)
+
+signoff-top-1100: signoff-slice-1100 gds-top-1100
+	$(call signoff_run,mre_top_1100,mre_top_1100)
+
+checks-1100: signoff-top-1100
+	@rm -f $(SIGNOFF_OUT)/checks_slice_1100.failed $(SIGNOFF_OUT)/checks_top_1100.failed
+	$(MAKE) -k checks LEVEL=slice $(GRADE_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_1100.failed
+	$(MAKE) -k checks LEVEL=top $(GRADE_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_1100.failed
+
+CLEAN_TARGETS += clean-grade
+clean-grade:
+	rm -rf $(GRADE_OUT)
+
+# Hand-off of the grade, in a folder of its own
+.PHONY: handoff-1100
+handoff: handoff-1100
+handoff-1100: gds-top-1100
+	$(MAKE) $(GRADE_VARS) HANDOFF_A=build/handoff/grade_1100 HANDOFF_WORK=build/handoff/work_1100 \
+		HANDOFF_A_TITLE="1.1 GHz grade of revision A" handoff-rev-a
