@@ -55,7 +55,7 @@
        return outcome.df_primary;
 --- a/tb/mre_bench_pkg.sv
 +++ b/tb/mre_bench_pkg.sv
-@@ -34,6 +34,9 @@
+@@ -34,9 +34,18 @@
      bit        df_fallback;
      bit        may_up;
      bit        may_down;
@@ -65,7 +65,16 @@
      longint    accepted_at;
    } expect_t;
  
-@@ -87,18 +90,55 @@
++  // Group FIFO exits judged by the bound prune hold check, over all slices
++  int prune_hold_checkers = 0;
++  int prune_hold_exits = 0;
++  int prune_hold_across = 0;
++  int prune_hold_at_stake = 0;
++
+   // Methods of a class are compiled once, where module tasks would be inlined at every call
+   class mre_bench;
+ 
+@@ -87,18 +96,55 @@
      int      accepted_total;
      bit      rdown_moving [SLICES][256];
  
@@ -123,7 +132,7 @@
      // Index of the entry that a copy on this port matches, or -1
      function int find_copy(int port, bit [51:0] data, bit skip_all);
        for (int k = 0; k < lane_queue[port].size(); k++) begin
-@@ -127,6 +167,115 @@
+@@ -127,6 +173,115 @@
          lane_queue[p].delete();
      endfunction
  
@@ -239,7 +248,7 @@
      // A link-state change makes the unresolved entries of that LAG go either way
      function void widen_lag(bit [7:0] lag, bit down);
        for (int p = 0; p < COPY_PORTS; p++) begin
-@@ -152,7 +301,15 @@
+@@ -152,7 +307,15 @@
          copies_seen[s] = 0;
          dropped_seen[s] = 0;
          expect_slice_desc[s] = 0;
@@ -255,7 +264,7 @@
        expect_desc_count = 0;
        expect_drop_count = 0;
      endfunction
-@@ -191,6 +348,17 @@
+@@ -191,6 +354,17 @@
              entry.may_up = 1;
              entry.may_down = 1;
            end
@@ -273,7 +282,7 @@
            entry.accepted_at = cycle;
            lane_queue[s*LANES + outcomes[i].lane].push_back(entry);
          end
-@@ -270,6 +438,14 @@
+@@ -270,6 +444,14 @@
        if (core_judged && since_rise == 400 && vif.fab_ready !== 1'b1 && !hold_fab)
          fail("fab_ready did not rise after the core reset");
  
@@ -288,7 +297,7 @@
        // Fabric intake
        accepted = vif.fab_valid && (vif.fab_ready === 1'b1);
        if (core_judged && accepted && !in_reset) begin
-@@ -349,7 +525,11 @@
+@@ -349,7 +531,11 @@
            for (int k = 0; k < match[p]; k++) begin
              if (possible(lane_queue[p][k]) && certain(lane_queue[p][k]))
                dropped_seen[p / LANES]++;
@@ -300,7 +309,7 @@
            if (measure_latency && cycle - lane_queue[p][match[p]].accepted_at > worst_latency)
              worst_latency = int'(cycle - lane_queue[p][match[p]].accepted_at);
            repeat (match[p] + 1)
-@@ -537,8 +717,10 @@
+@@ -537,8 +723,10 @@
        if (waited >= limit)
          fail($sformatf("%0d expected copies and %0d descriptors never went out", pending_copies(), send_queue.size()));
        clk_cycles(60);
@@ -312,7 +321,7 @@
      endtask
  
      task wait_fab_ready();
-@@ -1791,6 +1973,482 @@
+@@ -1791,6 +1979,510 @@
        register_reset_sweep();
      endtask
  
@@ -792,16 +801,172 @@
 +      check_counters();
 +    endtask
 +
++    // Copies wait in slice 2's group FIFO while prune changes, for the prune hold check bound into the
++    // group FIFO. Group 100 gives two copies there, and its source makes one of them the source port.
++    task test_prune_hold();
++      bit value;
++
++      enable_slices(8'hFF);
++      setup_prune_tables();
++      value = 0;
++      for (int round = 0; round < 8; round++) begin
++        ready_force_low[2*LANES +: LANES] = '1;
++        for (int i = 0; i < 10; i++)
++          send_queue.push_back(make_sourced(100, $urandom, i % 2 ? 8'h21 : 8'h25));
++        clk_cycles(60);
++        value = !value;
++        write_ctrl(ALL_SLICES, {29'd0, value, 2'b01});
++        ready_force_low = '0;
++        wait_drained();
++      end
++      check_counters();
++
++      $display("prune hold check: %0d group FIFO exits in %0d slices, %0d across a prune change, %0d copies at stake",
++               prune_hold_exits, prune_hold_checkers, prune_hold_across, prune_hold_at_stake);
++      if (prune_hold_checkers == 0)
++        fail("the prune hold check is not bound to any group FIFO");
++      else if (prune_hold_at_stake == 0)
++        fail("bench error: no copy waited in a group FIFO while prune took the value that would turn its outcome");
++    endtask
++
      task run();
        $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
        void'($urandom(seed));
-@@ -1806,6 +2464,9 @@
+@@ -1806,6 +2498,10 @@
          "tables":   test_tables();
          "stop":     test_stop();
          "readback": test_readback();
 +        "prune":        test_prune();
 +        "prune_switch": test_prune_switch();
 +        "prune_slices": test_prune_slices();
++        "prune_hold":   test_prune_hold();
          default:    fail($sformatf("unknown test %s", test_name));
        endcase
        wait_drained();
+--- /dev/null
++++ b/tb/mre_prune_hold_check.sv
+@@ -0,0 +1,124 @@
++`timescale 1ns / 1ps
++
++// Source-member pruning: a copy keeps the outcome of its member pick while it waits in the group FIFO
++module mre_prune_hold_check
++  import mre_pkg::*;
++  import mre_bench_pkg::*;
++(
++  input logic             clk,
++  input logic             rst,
++  input logic [47:0]      group_copy_fields,
++  input logic [3:0]       copy_port [LANES],
++  input logic             arrive,
++  input logic             load_out,
++  input logic             pop,
++  input logic [2:0]       count,
++  input logic [LANES-1:0] cpy_valid
++);
++
++  // Slice signals beside the group FIFO, reached upwards from its bind
++  logic [2:0]       slice_id;
++  logic             prune;
++  logic [LANES-1:0] pick_emit;
++
++  assign slice_id = g_lane[0].u_lane.slice_id;
++  assign prune = u_regs.prune;
++  for (genvar l = 0; l < LANES; l++) begin : g_pick
++    assign pick_emit[l] = g_lane[l].u_lane.pick_emit;
++  end
++
++  typedef struct {
++    logic [LANES-1:0] outcome;
++    logic [LANES-1:0] source_copy;
++    logic             prune;
++    int               changes;
++  } pick_t;
++
++  pick_t            waiting [$];
++  pick_t            entry;
++  pick_t            loaded;
++  bit               check_due;
++  logic             exit_prune;
++  logic [LANES-1:0] pick_q;
++  logic             prune_q;
++  int               changes_q;
++  logic             prune_last;
++  int               changes;
++  logic [7:0]       source;
++
++  initial prune_hold_checkers++;
++
++  always @(posedge clk) begin
++    if (rst !== 1'b0) begin
++      waiting.delete();
++      check_due = 0;
++      pick_q = '0;
++      prune_last = prune;
++    end else begin
++      if (prune !== prune_last)
++        changes++;
++      prune_last = prune;
++
++      // Copy outputs loaded at the last edge
++      if (check_due) begin
++        outcome_kept: assert (cpy_valid === loaded.outcome)
++          else $error("E5 prune hold: slice %0d loaded cpy_valid %b for an issue group whose member pick gave %b (prune %0d at the pick, %0d at the exit)",
++                      slice_id, cpy_valid, loaded.outcome, loaded.prune, exit_prune);
++      end
++      check_due = 0;
++
++      groups_followed: assert (waiting.size() == int'(count))
++        else $error("E5 prune hold: slice %0d group FIFO holds %0d issue groups where the check follows %0d",
++                    slice_id, count, waiting.size());
++
++      // Group from the lanes, with the outcome of the picks at the last edge
++      if (arrive) begin
++        source = group_copy_fields[7:0];
++        for (int l = 0; l < LANES; l++)
++          entry.source_copy[l] = pick_q[l] && !source[7] && (source[6:0] == {slice_id, copy_port[l]});
++        entry.outcome = pick_q & ~(prune_q ? entry.source_copy : '0);
++        entry.prune = prune_q;
++        entry.changes = changes_q;
++        waiting.push_back(entry);
++      end
++
++      // Head group to the copy outputs, or dropped under discard
++      if (load_out) begin
++        if (waiting.size() == 0) begin
++          $error("E5 prune hold: slice %0d loaded the copy outputs with no issue group waiting", slice_id);
++        end else begin
++          loaded = waiting.pop_front();
++          exit_prune = prune;
++          check_due = 1;
++          prune_hold_exits++;
++          if (loaded.changes != changes) begin
++            prune_hold_across++;
++            if (loaded.prune != prune)
++              prune_hold_at_stake += $countones(loaded.source_copy);
++          end
++        end
++      end else if (pop && waiting.size() != 0) begin
++        void'(waiting.pop_front());
++      end
++
++      // Member picks at this edge
++      pick_q = pick_emit;
++      prune_q = prune;
++      changes_q = changes;
++    end
++  end
++
++endmodule
++
++// Bound by module name, so each slice's group FIFO gets a check of its own
++bind mre_group_fifo mre_prune_hold_check u_prune_hold_check (
++  .clk               (clk),
++  .rst               (rst),
++  .group_copy_fields (group_copy_fields),
++  .copy_port         (copy_port),
++  .arrive            (arrive),
++  .load_out          (load_out),
++  .pop               (pop),
++  .count             (count),
++  .cpy_valid         (cpy_valid)
++);
