@@ -7,7 +7,8 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.sv))
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(SLICE_RTL))
 
-.PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad eco-top-same eco-top-same-bad clean-eco
+.PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad eco-top-same eco-top-same-bad \
+	e5-check e5-bad clean-eco
 
 eco-sources: $(ECO_OUT)/stamps/sources
 synth-eco-slice: $(ECO_SLICE_OUT)/1_synth.v
@@ -136,6 +137,61 @@ eco-top-same-bad: $(ECO_TOP_OUT)/6_final.def tests/cases/top_eco_moved.sed
 	@grep -q '^FAIL cells and their places differ' $(ECO_OUT)/bad/top_same.log \
 		|| { echo "the comparison did not name the moved cell's part"; exit 1; }
 	@echo "the comparison failed on its damaged input, as it should"
+
+# Prune hold check (design review, case E5): revision B's bench with a check bound into every
+# group FIFO. It runs outside the sign-off's bench, which may not reach inside the design.
+PRUNE_HOLD_OUT := $(ECO_OUT)/prune_hold
+PRUNE_HOLD_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+PRUNE_HOLD_BENCH := model/mre_model_pkg.sv tb/mre_tb_if.sv tb/mre_bench_pkg.sv tb/mre_prune_hold_check.sv tb/mre_tb.sv
+
+# $(call prune_hold_run,SOURCES,FOLDER,TEST,SEED) runs one test on the patched copy in SOURCES
+define prune_hold_run
+	@mkdir -p $(2)
+	@test -f $(PRUNE_HOLD_CELLS) || { echo "$(PRUNE_HOLD_CELLS) is missing"; exit 1; }
+	@{ echo "--timescale 1ns/1ps"; \
+	  for file in $(patsubst rtl/%,$(1)/rtl/%,$(TOP_RTL)) models/fakeram_256x64.v models/fakeram_256x128.v \
+	      $(addprefix $(1)/,$(PRUNE_HOLD_BENCH)); do \
+	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
+	    echo $$file; \
+	  done; \
+	  echo "-v $(PRUNE_HOLD_CELLS)"; echo "+test=$(3)"; echo "+seed=$(4)"; } > $(2)/files.f
+	status=0; $(call sim,$(2)/files.f,mre_tb,$(4)) > $(2)/sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(2)/sim.log
+endef
+
+prune_hold_passed = grep -qx 'simulator exit 0' $(1)/sim.log && grep -qx 'BENCH PASS' $(1)/sim.log \
+	&& ! grep -q 'BENCH FAIL\|E5 prune hold' $(1)/sim.log
+
+# The directed test, which fails unless copies wait across a change, and two tests of mixed traffic
+e5-check: eco-sources
+	rm -rf $(PRUNE_HOLD_OUT)
+	$(call prune_hold_run,$(ECO_OUT),$(PRUNE_HOLD_OUT)/prune_hold,prune_hold,1)
+	$(call prune_hold_run,$(ECO_OUT),$(PRUNE_HOLD_OUT)/prune_switch,prune_switch,2)
+	$(call prune_hold_run,$(ECO_OUT),$(PRUNE_HOLD_OUT)/prune_slices,prune_slices,3)
+	@failed=0; \
+	for run in prune_hold prune_switch prune_slices; do \
+		grep '^prune hold check:' $(PRUNE_HOLD_OUT)/$$run/sim.log || true; \
+		if $(call prune_hold_passed,$(PRUNE_HOLD_OUT)/$$run); then \
+			echo "PASS $$run"; \
+		else \
+			grep -m 5 'E5 prune hold\|BENCH FAIL\|error' $(PRUNE_HOLD_OUT)/$$run/sim.log || true; \
+			echo "FAIL $$run (log in $(PRUNE_HOLD_OUT)/$$run/sim.log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# The check must fail on RTL that judges pruning at the group FIFO exit, and say so
+PRUNE_HOLD_BAD := $(ECO_OUT)/bad/prune_hold
+
+e5-bad: eco-sources tests/cases/prune_at_fifo_exit.patch
+	rm -rf $(PRUNE_HOLD_BAD) && mkdir -p $(PRUNE_HOLD_BAD)
+	cp -r $(ECO_OUT)/rtl $(ECO_OUT)/tb $(ECO_OUT)/model $(PRUNE_HOLD_BAD)/
+	patch -p1 -d $(PRUNE_HOLD_BAD) --batch --forward --no-backup-if-mismatch < tests/cases/prune_at_fifo_exit.patch
+	$(call prune_hold_run,$(PRUNE_HOLD_BAD),$(PRUNE_HOLD_BAD)/run,prune_hold,1)
+	@if $(call prune_hold_passed,$(PRUNE_HOLD_BAD)/run); then \
+		echo "the bench passed RTL that prunes at the group FIFO exit"; exit 1; \
+	fi
+	grep -m 3 'E5 prune hold' $(PRUNE_HOLD_BAD)/run/sim.log || { echo "the bench failed, but not on the prune hold check"; exit 1; }
+	@echo "the prune hold check failed on pruning at the group FIFO exit, as it should"
 
 CLEAN_TARGETS += clean-eco
 clean-eco:
