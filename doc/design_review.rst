@@ -295,5 +295,7 @@ had no review by engineers outside its design.
        exit after the bit changed.
      - low
      - The lane decides at its member pick and the FIFO keeps the outcome.
-     - not observable at the pins with the interface's figures, so no run
-       checks it; listed as a gap of the testbench
+     - ``prune_hold`` in ``make e5-check``, a check bound into every group
+       FIFO of the RTL, with copies waiting across each change of the bit
+       (not visible at the pins, so outside the sign-off's bench);
+       ``make e5-bad`` (RTL that prunes at the FIFO exit fails it)
