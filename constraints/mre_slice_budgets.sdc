@@ -8,7 +8,7 @@ switch -- $core_period {
         array set budget {spine 600 link 600 control 600 answers 600 copy_ready 600 copies 600}
     }
     909 {
-        array set budget {spine 580 link 585 control 570 answers 600 copy_ready 570 copies 600}
+        array set budget {spine 580 link 585 control 570 answers 600 copy_ready 570 copies 660}
     }
     default {
         error "no partition budgets for a core period of $core_period ps"

@@ -34,14 +34,15 @@ input_ns = [0.0, 0.57]
 name = ["crd_return", "tok_done", "ctl_rvalid", "ctl_rdata"]
 output_ns = [0.0, 0.6]
 
-# Copies: the block's 500 ps plus 100 ps for the top's route to the south pins
+# Copies: the block's 500 ps and the top's route to the south pins; the outputs
+# also carry the top's clock skew against its port registers (flat timing)
 [[timing.port]]
 name = ["cpy_ready"]
 input_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = ["cpy_valid", "cpy_data"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.66]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]

@@ -263,6 +263,12 @@ set row_pair [expr {2 * [[[ord::get_db] findMaster $trunk_cell] getHeight]}]
 set port_y [expr {$trunk_y + round(($port_y / [llength $port_sinks] - $trunk_y) / double($row_pair)) * $row_pair}]
 set port_tap [trunk_buffer clk_port_tap [expr {$port_x / [llength $port_sinks]}] $port_y]
 [$port_tap findITerm A] connect $clock_net
+if {$clock_pin_cell ne ""} {
+  set pin_buffer [trunk_buffer clk_pin_buffer $root_x [expr {$trunk_y + 4 * [[$root getMaster] getHeight]}] $clock_pin_cell]
+  drive $pin_buffer [list [$root findITerm A] [$port_tap findITerm A]]
+  [$pin_buffer findITerm A] connect $clock_net
+  $pin_buffer setPlacementStatus FIRM
+}
 set port_tap_net [drive $port_tap $port_sinks]
 puts [format "port tap at %.2f, %.2f um: %d port registers" [expr {[lindex [$port_tap getLocation] 0] / double($dbu)}] \
   [expr {[lindex [$port_tap getLocation] 1] / double($dbu)}] [llength $port_sinks]]

@@ -73,7 +73,13 @@ set gate_cell ICGx3_ASAP7_75t_R
 # A BUFx4 at the end of a balance chain gave the tap's input 62.5 ps of slew.
 set balance_cell BUFx8_ASAP7_75t_L
 # Ports whose registers get the port tap
-set port_register_ports {^(fab_|lnk_)}
+# Sign-off also counts the top's scan chain ends among the port registers; at
+# the 1.1 GHz grade's 45.4 ps of port skew they join the port tap as well.
+set port_register_ports [expr {$::env(MRE_PERIOD) < 1000 ? {^(fab_|lnk_|scan_in|scan_out)} : {^(fab_|lnk_)}}]
+# The 1.1 GHz grade buffers the clk pin: with the root and the port tap on the
+# port's wire, its driver gave them 58.6 ps of slew at SS (run r02), over the
+# grade's limit of 54.5 ps.
+set clock_pin_cell [expr {$::env(MRE_PERIOD) < 1000 ? "BUFx4_ASAP7_75t_L" : ""}]
 # Clock buffers keep this far outside the reserved bands, in um
 set band_clearance 1.0
 # Mean clock arrival at the slice's port registers from its clock pin, in ps,
