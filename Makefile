@@ -65,7 +65,7 @@ early: ci-layout
 	$(SIGNOFF) run signoff/mre_top.toml --early $(TOP_OUT)/3_place.def --out $(SIGNOFF_OUT)/early_top
 
 # What every change must pass; the sign-off runs and the layout go side by side
-ci: bench mutants ci-layout equiv-slice early e5-check e5-bad
+ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad
 	$(MAKE) ci-checks
 	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
 

@@ -45,3 +45,9 @@ handoff: handoff-1100
 handoff-1100: gds-top-1100
 	$(MAKE) $(GRADE_VARS) HANDOFF_A=build/handoff/grade_1100 HANDOFF_WORK=build/handoff/work_1100 \
 		HANDOFF_A_TITLE="1.1 GHz grade of revision A" handoff-rev-a
+
+# In CI: the grade's locked limits and its design, beside revision A's runs
+.PHONY: ci-1100
+ci-1100:
+	$(SIGNOFF) run signoff/mre_slice_1100.toml --only lock,design --out $(SIGNOFF_OUT)/ci_slice_1100
+	$(SIGNOFF) run signoff/mre_top_1100.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_1100
