@@ -5,20 +5,22 @@ GRADE_OUT := build/grade
 GRADE_PERIOD := 909
 GRADE_SLICE_OUT := $(GRADE_OUT)/slice
 GRADE_TOP_OUT := $(GRADE_OUT)/top
+# Revision A's routed layouts give the pins of both levels.
 GRADE_VARS := MRE_PERIOD=$(GRADE_PERIOD) SLICE_OUT=$(GRADE_SLICE_OUT) TOP_OUT=$(GRADE_TOP_OUT) \
-	TOP_SLICE_VIEWS=$(GRADE_SLICE_OUT)/views TOP_SLICE_GDS=$(GRADE_SLICE_OUT)/6_final.gds
+	TOP_SLICE_VIEWS=$(GRADE_SLICE_OUT)/views TOP_SLICE_GDS=$(GRADE_SLICE_OUT)/6_final.gds \
+	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
 GRADE_CHECKS = $(GRADE_VARS) CHECKS_OUT=build/checks/grade \
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_1100/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_1100/report.json
 
 .PHONY: gds-slice-1100 views-slice-1100 gds-top-1100 pictures-1100 signoff-slice-1100 signoff-top-1100 checks-1100 clean-grade
 
-gds-slice-1100:
+gds-slice-1100: $(SLICE_OUT)/6_final.def
 	$(MAKE) $(GRADE_VARS) gds-slice final-slice
 
 views-slice-1100:
 	$(MAKE) $(GRADE_VARS) views-slice
 
-gds-top-1100: views-slice-1100
+gds-top-1100: views-slice-1100 top-layout
 	$(MAKE) $(GRADE_VARS) gds-top final-top pictures-top
 
 pictures-1100:

@@ -5,6 +5,8 @@ SLICE_RTL ?= rtl/mre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcar
 SLICE_SDC ?= constraints/mre_slice_flow.sdc
 SLICE_SDC_SOURCED := $(filter-out $(SLICE_SDC),$(sort $(wildcard constraints/mre_slice_*.sdc)))
 SLICE_SETTINGS := flow/slice/settings.tcl
+# Pins copied from another layout's DEF instead of placed, for a grade that keeps them
+SLICE_PINS_DEF ?=
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl) \
@@ -12,7 +14,7 @@ SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl
 
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
-	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS)
+	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF)
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -26,7 +28,7 @@ $(SLICE_OUT)/stamps/synth: FORCE
 	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SYNTH_INPUTS),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/floorplan: $(SLICE_OUT)/1_synth.v FORCE
-	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS),$(THREADS) $(MRE_PERIOD))
+	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS) $(SLICE_PINS_DEF) $(if $(SLICE_PINS_DEF),flow/common/pins_from.tcl),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/place: $(SLICE_OUT)/2_floorplan.odb FORCE
 	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS),$(THREADS) $(MRE_PERIOD))

@@ -60,6 +60,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $flow_dir/slice/macros.tcl
 source $flow_dir/slice/pins.tcl
+if {$::env(PINS_DEF) ne ""} {
+  source $flow_dir/common/pins_from.tcl
+  copy_pins $::env(PINS_DEF)
+}
 
 # Taps
 # The tap cell also serves as end cap, so every row segment beside a macro

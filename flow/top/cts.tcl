@@ -701,7 +701,7 @@ close $balance_file
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $results/4_cts_hold_before.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $results/4_cts_hold_before_paths.rpt
 repair_timing -hold -hold_margin $hold_margin

@@ -77,6 +77,10 @@ foreach inst $slices {
 }
 
 source $flow_dir/top/pins.tcl
+if {$::env(PINS_DEF) ne ""} {
+  source $flow_dir/common/pins_from.tcl
+  copy_pins $::env(PINS_DEF)
+}
 
 # Taps
 # The channels and edge margins beside the slices carry wires only, so the

@@ -63,7 +63,33 @@ foreach inst [concat $core_chain $register_chain] {
   }
 }
 
-stitch_chain scan_in[0] scan_out[0] [west_and_back $core_chain]
+# The first and last flop on the ungated clock move to the chain's ends.
+proc ungated_ends {flops} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set ungated [lmap inst $flops {expr {[[$inst findITerm CLK] getNet] eq $clock_net}}]
+  set first [lsearch -exact $ungated 1]
+  set last [lsearch -exact -all $ungated 1]
+  if {$first < 0 || [llength $last] < 2} {
+    fail_flow "chain 0 has fewer than two flops on the ungated clock"
+  }
+  set last [lindex $last end]
+  set head [lindex $flops $first]
+  set tail [lindex $flops $last]
+  set middle {}
+  foreach inst $flops {
+    if {$inst ne $head && $inst ne $tail} {
+      lappend middle $inst
+    }
+  }
+  puts "chain 0 ends: [$head getName] and [$tail getName]"
+  return [concat [list $head] $middle [list $tail]]
+}
+
+set core_order [west_and_back $core_chain]
+if {$scan_ends_ungated} {
+  set core_order [ungated_ends $core_order]
+}
+stitch_chain scan_in[0] scan_out[0] $core_order
 stitch_chain scan_in[1] scan_out[1] [west_and_back $register_chain]
 connect_scan_enable scan_en [concat $core_chain $register_chain]
 

@@ -34,7 +34,7 @@ source $flow_dir/top/report.tcl
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_global_repair_congestion.rpt

@@ -49,6 +49,11 @@ set slice_edge_keepout 0.1
 
 # Placement
 set place_density 0.45
+# Sign-off counts the flops at the ends of chain 0 among the port registers.
+# At the 1.1 GHz grade, whose port skew bound is 45.4 ps, a gated end flop came
+# 121 ps after the port registers' mean, so both ends are taken from the flops
+# on the ungated clock, whose taps are balanced like the port tap.
+set scan_ends_ungated [expr {$::env(MRE_PERIOD) < 1000}]
 set place_seed 1
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
@@ -73,9 +78,7 @@ set gate_cell ICGx3_ASAP7_75t_R
 # A BUFx4 at the end of a balance chain gave the tap's input 62.5 ps of slew.
 set balance_cell BUFx8_ASAP7_75t_L
 # Ports whose registers get the port tap
-# Sign-off also counts the top's scan chain ends among the port registers; at
-# the 1.1 GHz grade's 45.4 ps of port skew they join the port tap as well.
-set port_register_ports [expr {$::env(MRE_PERIOD) < 1000 ? {^(fab_|lnk_|scan_in|scan_out)} : {^(fab_|lnk_)}}]
+set port_register_ports {^(fab_|lnk_)}
 # The 1.1 GHz grade buffers the clk pin: with the root and the port tap on the
 # port's wire, its driver gave them 58.6 ps of slew at SS (run r02), over the
 # grade's limit of 54.5 ps.
@@ -92,6 +95,10 @@ set balance_stages 48
 # arrival counts the slices' registers, read the intake's input paths 2.5 ps
 # short at the slow corner with 5 ps here.
 set hold_margin 12
+# Setup repair aims this far above zero, in ps. At the 1.1 GHz grade detailed
+# routing took 8 ps from two copy-ready inputs that global routing had left at
+# zero; the 1.0 GHz grade aims at zero.
+set setup_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : 0}]
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over
