@@ -8,7 +8,7 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(SLICE_RTL))
 
 .PHONY: eco-sources synth-eco-slice eco-slice views-eco-slice gds-eco-top eco-count eco-count-bad eco-top-same eco-top-same-bad \
-	e5-check e5-bad clean-eco
+	e5-check e5-bad review-b-bad clean-eco
 
 eco-sources: $(ECO_OUT)/stamps/sources
 synth-eco-slice: $(ECO_SLICE_OUT)/1_synth.v
@@ -192,6 +192,42 @@ e5-bad: eco-sources tests/cases/prune_at_fifo_exit.patch
 	fi
 	grep -m 3 'E5 prune hold' $(PRUNE_HOLD_BAD)/run/sim.log || { echo "the bench failed, but not on the prune hold check"; exit 1; }
 	@echo "the prune hold check failed on pruning at the group FIFO exit, as it should"
+
+# Directed cases of the revision B review (test prune_review, which prune_hold also runs). Each case is
+# a bad copy of the RTL, the part of the test that it is run with, and a line the log must hold.
+REVIEW_B_BAD := $(ECO_OUT)/bad/review_b
+REVIEW_B_CASES := prune_one_edge_late/edge/prune.edge: \
+	prune_at_fifo_exit/held/held.copies:.descriptor \
+	issue_without_room/held/held.copies:.fab_ready \
+	prune_source_low_bits/sweep/not.the.next.expected.copy \
+	fifo_skips_busy_lane/order/still.owes.group
+
+review-b-bad: eco-sources $(foreach case,$(REVIEW_B_CASES),tests/cases/$(firstword $(subst /, ,$(case))).patch)
+	rm -rf $(REVIEW_B_BAD) && mkdir -p $(REVIEW_B_BAD)
+	@test -f $(PRUNE_HOLD_CELLS) || { echo "$(PRUNE_HOLD_CELLS) is missing"; exit 1; }
+	@failed=0; \
+	for case in $(REVIEW_B_CASES); do \
+		name=$${case%%/*}; rest=$${case#*/}; part=$${rest%%/*}; pattern=$${rest#*/}; \
+		folder=$(REVIEW_B_BAD)/$$name-$$part; \
+		mkdir -p $$folder; \
+		cp -r $(ECO_OUT)/rtl $(ECO_OUT)/tb $(ECO_OUT)/model $$folder/; \
+		patch -p1 -d $$folder --batch --forward --quiet --no-backup-if-mismatch < tests/cases/$$name.patch || exit 1; \
+		{ echo "--timescale 1ns/1ps"; \
+		  for file in $(TOP_RTL); do echo $$folder/$$file; done; \
+		  echo models/fakeram_256x64.v; echo models/fakeram_256x128.v; \
+		  for file in $(PRUNE_HOLD_BENCH); do echo $$folder/$$file; done; \
+		  echo "-v $(PRUNE_HOLD_CELLS)"; echo "+test=prune_review"; echo "+part=$$part"; echo "+seed=1"; } > $$folder/files.f; \
+		status=0; $(call sim,$$folder/files.f,mre_tb,1) > $$folder/sim.log 2>&1 || status=$$?; \
+		echo "simulator exit $$status" >> $$folder/sim.log; \
+		if $(call prune_hold_passed,$$folder); then \
+			echo "FAIL $$name: part $$part passed the bad RTL"; failed=1; \
+		elif grep -m 1 "$$pattern" $$folder/sim.log; then \
+			echo "PASS $$name: part $$part failed on the bad RTL, as it should"; \
+		else \
+			echo "FAIL $$name: part $$part failed, but not with $$pattern (log in $$folder/sim.log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 CLEAN_TARGETS += clean-eco
 clean-eco:
