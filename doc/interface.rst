@@ -318,18 +318,30 @@ only emits copies for its own pipe, this means ``source[6:4]`` equals the slice
 number and ``source[3:0]`` equals the copy's ``port``. A source with bit 7 set
 names no card port, so it never prunes a copy.
 
+The block cannot tell where a packet entered the line card, so it takes
+``source[6:0]`` as a port of this card whenever ``source[7]`` is 0. The sender
+of the descriptor must therefore set ``source[7]`` for a packet that entered on
+another line card or whose source port is unknown. Otherwise a slice with
+``prune`` at 1 drops the local copy on the card port of the same number, and no
+counter shows it.
+
 The rule applies to every copy that the copy rules above would emit, from a LAG
-entry (the chosen member) and from a port entry alike. The check sits after the
-lane has selected the copy's port, where both kinds share one path, so treating
-them the same costs no extra logic. It also means that a packet never goes back
-out of the port it came in on, whatever kind of entry names that port.
+entry (the chosen member) and from a port entry alike. While ``prune`` is 1 and
+``source`` names a port of this card, no copy leaves on that port, whatever kind
+of entry names it. A group that lists the source port as a port entry on
+purpose therefore loses that copy. A LAG whose chosen member is the source port
+gives no copy, and the lane does not pick another member.
 
 A pruned copy is handled as if its entry had given no copy:
 
 * it is never offered on ``cpy_valid`` and takes no transfer;
-* its lane has nothing to send in that issue group, so the group FIFO takes
-  the group as soon as the other lanes of the group have sent, and a group
-  whose copies are all pruned takes no FIFO slot at all;
+* its lane has nothing to send in that issue group, and the group is done once
+  the copies of the other lanes have transferred. A lane whose copy was pruned
+  still waits for them, so a copy of a later issue group is never offered
+  before every copy of an earlier one has transferred;
+* an issue group whose copies are all pruned is never offered and does not
+  hold the copy ports, so with every ``cpy_ready`` at 0 and no copy held the
+  slice goes on taking such groups at its full rate;
 * the order of the remaining copies is unchanged, and they transfer with the
   latency and throughput given above;
 * it is not counted in ``COPY_COUNT`` or ``DISCARD_COUNT`` (no counter counts
@@ -337,10 +349,33 @@ A pruned copy is handled as if its entry had given no copy:
 * credits are unaffected, because the slice returns a credit when its walker
   takes the entry, before any copy is formed.
 
+A pruned copy is not the same as an empty list entry at every cycle. An issue
+group is judged at its member pick, after it has been issued, so an issue group
+whose copies will all be pruned needs room in the slice like any other (see
+below), where an issue group of empty entries does not. Under backpressure the
+two can therefore differ by a few cycles at ``crd_return`` and ``fab_ready``.
+
 Example: slice 2 with ``prune`` at 1 walks a group whose first entry is a port
 entry for card port 0x25 and whose second is a LAG entry whose chosen member
 is card port 0x21, for a descriptor with source 0x21. Lane 0 sends a copy with
 ``port`` 5 and lane 1 sends nothing. With source 0xA1 both copies are sent.
+
+Copies held behind a stopped copy port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice issues an entry only while it has room for every issue group in its
+lanes. With its copy ports stopped, a slice holds at most six issue groups that
+have copies: one in its copy output registers and five behind it. Once five are
+waiting it issues nothing until a group leaves, and this holds for entries
+whose copies would all be pruned, because they are judged only after issue.
+Such entries wait in the walker and the input queue like any other, so the
+slice's credits run out and ``fab_ready`` falls. For example, with both lanes
+of slice 2 stopped and ``prune`` at 1, ten descriptors that each give one copy
+in slice 2 followed by descriptors whose copies are all pruned leave the first
+six copies held and the input queue full (``SLICE_STATUS`` bits 7:4 read 8).
+
+Every held issue group has passed its member pick and keeps the outcome it had
+there, however long it waits.
 
 Changing ``prune`` while descriptors are in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,21 +384,55 @@ A lane applies the value of ``prune`` that it sees at its member pick, the
 register that a copy passes one edge before it can enter the copy output
 register (edge 9 for the first issue group and edge 10 for the second, in an
 idle block). A copy that has passed the member pick keeps its outcome, however
-long it waits in the group FIFO.
+long it waits.
 
 At the slice ports, a ``CTRL`` write taken at edge W (``ctl_valid`` at 1)
-changes ``prune`` at edge W+1. Member picks at edge W+1 or earlier use the old
-value, and those at edge W+2 or later the new value.
+changes ``CTRL`` at edge W+1. Member picks at edge W+1 or earlier use the old
+value of ``prune``, and those at edge W+2 or later the new value. In a slice
+with an empty input queue and no copy held, a descriptor taken from the spine
+at edge S (``spn_valid`` at 1) is walked with the value of ``enable`` in force
+at edge S+2, so a write at edge S or earlier enables it and a write at edge
+S+1 or later does not. Its first issue group has its member pick at edge S+7
+and its second at edge S+8, and the first copies are offered after edge S+8.
+
+A descriptor is therefore walked at least five edges before its member pick.
+A single write that sets ``enable`` and ``prune`` together (``CTRL`` from 0x0
+to 0x5) never lets a copy of the source port leave: every descriptor walked
+with the new ``enable`` has its member pick with the new ``prune``.
 
 At ``mre_top``, the write reaches every addressed slice after ``reg_req``
 rises and before ``reg_ack`` rises. Every copy of a descriptor accepted after
-``reg_ack`` has risen follows the new value, and every copy that was offered
-on ``cpy_valid`` before ``reg_req`` rose followed the old value. Any other copy
-may go either way, each copy on its own, so two copies of one descriptor can
-differ. In a block where no descriptor waits in a queue (``cpy_ready`` held
-at 1, and each slice's entries of a group in one issue group and one list
-row), the copies that may go either way are those of descriptors accepted from
-10 edges before ``reg_req`` rises until ``reg_ack`` rises.
+``reg_ack`` has risen follows the new value. Every copy that is held in its
+slice when ``reg_req`` rises follows the old value: those offered on
+``cpy_valid`` and those of the issue groups held behind them (see above). Any
+other copy may go either way, each copy on its own, so two copies of one
+descriptor can differ. Edges here are rising edges of ``clk``, and ``reg_req``
+is taken to rise at the first edge that sees it at 1. In a block where no
+descriptor waits in a queue (``cpy_ready`` held at 1, and each slice's entries
+of a group in one issue group and one list row), the copies that may go either
+way are those of descriptors accepted from 10 edges before ``reg_req`` rises
+until ``reg_ack`` rises.
+
+For example, with both lanes of slice 2 stopped and six issue groups held as
+above, ``prune`` is cleared and the lanes are released. The six held groups
+leave with the outcome they had under ``prune`` at 1, and the descriptors behind
+them follow ``prune`` at 0.
+
+Other registers and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL`` holds ``enable`` and ``discard`` beside ``prune``. A write through the
+all-slices window sets all three in every slice, and a read there returns slice
+0's value. Where the slices' ``enable`` or ``discard`` differ, ``prune`` is
+therefore set by a read-modify-write of each slice's own ``CTRL``.
+
+A ``CTRL`` write that a register-port reset abandons takes effect, if at all,
+before the first request after that reset is performed, so a read of ``CTRL``
+after the reset returns the value in force.
+
+``ID`` is the same in both revisions. Software tells them apart on an idle
+slice by writing 0x4 to its ``CTRL`` and reading it back (0x0 in revision A,
+0x4 in revision B). It then writes the old value back.
 
 Remote-down vector
 ------------------
