@@ -247,8 +247,7 @@ Revision B
 Source-member pruning changes the lane and the slice control register. The
 cases below were settled in its specification (Mosbach-MRE interface,
 Source-member pruning) before the patch was written, and the testbench, which
-was written from that specification alone, turned up the gap in E5. Revision B
-had no review by engineers outside its design.
+was written from that specification alone, turned up the gap in E5.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +298,202 @@ had no review by engineers outside its design.
        FIFO of the RTL, with copies waiting across each change of the bit
        (not visible at the pins, so outside the sign-off's bench);
        ``make e5-bad`` (RTL that prunes at the FIFO exit fails it)
+
+The revision B part of the specification was then reviewed from outside its
+design, on the requirements and the specification alone. The review read
+Mosbach-MRE interface, Source-member pruning and every section that pruning
+touches, and worked cases through them by hand, with nothing simulated. Its
+cases are recorded here as R-B1 to R-B15. Each was then decided against the specification and
+against what the released revision B RTL does. Where the specification was
+short of the RTL, its wording was fixed, and the RTL itself was not changed.
+
+Most new checks are in the test ``prune_review``, which ``prune_hold`` runs in
+``make e5-check``, outside the sign-off's bench. Its part ``edge`` uses a check
+bound to the ports of every slice, so it needs no path into the slice. Each
+part was seen to fail on a bad copy of the RTL in ``make review-b-bad``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R-B1
+     - A packet that entered on another line card carries that card's port
+       number in ``source`` with bit 7 at 0. A pruning slice then drops the
+       local copy on the card port of the same number, and no counter shows it.
+     - high
+     - Fixed in the specification (Source-member pruning). It now says that
+       the block takes ``source[6:0]`` as a port of this card whenever bit 7 is
+       0, and that the sender must set bit 7 for a packet from another card or
+       of unknown origin. Open: the condition on the sender cannot be checked
+       at the block, and the integration notes do not state it yet.
+     - ``prune`` (sources on both sides of bit 7, and random sources, against
+       the model); ``prune_review`` part ``sweep`` (all 256 sources against a
+       group with copies in four slices, with ``prune`` at 1 and at 0)
+   * - R-B2
+     - The requirements speak of the chosen port at the member pick, which
+       reads as LAG members only, but port entries are pruned too. A group that
+       lists the source port as a port entry on purpose loses that copy. The
+       sentence "a packet never goes back out of the port it came in on" held
+       only with ``prune`` at 1 and a source of this card.
+     - medium
+     - Open. The released RTL prunes both kinds of entry, the requirements do
+       not settle port entries, and the forwarding behaviour still awaits the
+       customer's approval. The specification now states the rule for both
+       kinds and limits the sentence to ``prune`` at 1 with a source of this
+       card. Leaving port entries alone would need a change of the released
+       RTL.
+     - ``prune`` (a port entry and a LAG member on the source port, with
+       ``prune`` at 1 and at 0 and with bit 7 set, in slices 2 to 6, and random
+       traffic that prunes in every slice)
+   * - R-B3
+     - The chosen member of a LAG is the source while other members are live.
+       The lane does not pick again, so the copy is lost although another
+       member could carry it.
+     - low
+     - Settled by Source-member pruning (a pruned copy is handled as if its
+       entry had given no copy, and the copy rules are unchanged). The section
+       now also says that the lane picks no other member.
+     - ``prune`` (a LAG with two live members and a hash of each rank, and a
+       LAG whose only live member is the source); ``prune_review`` part
+       ``sweep`` (a LAG with no live member gives no copy either way)
+   * - R-B4
+     - The slice rule counts from member-pick edges, which the slice ports do
+       not show, and a bench cannot find them when every copy of a group is
+       pruned.
+     - low
+     - Fixed in the specification (Changing ``prune`` while descriptors are in
+       flight). For a descriptor taken from the spine at edge S into a slice
+       with no queue, it gives the walk at S+2 and the member picks at S+7 and
+       S+8.
+     - ``prune_review`` part ``edge`` (a stream of one descriptor a cycle into
+       slice 2 across 16 ``CTRL`` writes, 1,920 descriptors, with member picks
+       one and two edges after the write in every round; fails with ``prune``
+       one edge late)
+   * - R-B5
+     - The depth of the group FIFO and the place where copies wait behind a
+       stopped lane were not given. Nor was it said whether an issue group
+       whose copies are all pruned passes a full FIFO, so that ``fab_ready``
+       stays 1 with every ``cpy_ready`` at 0.
+     - medium
+     - Fixed in the specification (Copies held behind a stopped copy port).
+       A slice holds six issue groups with copies, one in the copy outputs and
+       five behind them, and then issues nothing. Entries whose copies would
+       all be pruned wait before issue like any other, so ``fab_ready`` falls.
+     - ``prune_review`` part ``held`` (slice 2 stopped with ``prune`` at 1:
+       ``fab_ready`` stays 0 and the input queue reads 8; fails with issue that
+       ignores FIFO room); ``prune`` (groups whose copies are all pruned go on
+       at full rate while nothing is held)
+   * - R-B6
+     - At ``mre_top`` only copies already offered were held to the old value,
+       so a design that judges ``prune`` again at the FIFO exit passes any
+       top-level bench. The clock edge from which "10 edges before
+       ``reg_req``" counts was not named.
+     - medium
+     - Fixed in the specification. Every copy held in its slice when
+       ``reg_req`` rises follows the old value, whether offered or in the issue
+       groups held behind it. Edges are ``clk`` edges, and ``reg_req`` rises at
+       the first edge that sees it at 1.
+     - ``prune_review`` part ``held`` (``prune`` cleared over six held groups:
+       they keep the old outcome and the descriptors behind them take the new
+       one; fails with pruning at the FIFO exit, which the sign-off's bench
+       passes); ``prune_hold`` (E5); ``prune_switch`` (the window without
+       queues)
+   * - R-B7
+     - One write takes ``CTRL`` from 0x0 to 0x5. ``enable`` had no stated edge,
+       so a copy picked with ``prune`` at 0 could leave under the new
+       ``enable``, on its source port.
+     - medium
+     - No fault in the RTL, which applies ``enable`` where the walker takes a
+       descriptor, at least five edges before its member pick. The
+       specification now gives both edges at the slice ports and states that
+       such a write never lets a copy of the source port leave. The edge of
+       ``discard`` is still given only roughly.
+     - ``prune_review`` part ``edge`` (every fourth round brings slice 2 up
+       from 0x0 to 0x5 in mid-stream, and each copy must follow ``enable`` at
+       S+2 and ``prune`` at S+7)
+   * - R-B8
+     - With ``discard`` and ``prune`` at 1 and the egress stopped, a pruned copy
+       could be counted as dropped.
+     - low
+     - Settled by Source-member pruning (no counter counts pruned copies) and
+       Flow control and discard.
+     - ``prune_slices`` (discard in a pruning slice and in one without:
+       ``DISCARD_COUNT`` counts the dropped copies only, and ``COPY_COUNT``
+       matches)
+   * - R-B9
+     - Pruning leaves lanes empty. Group k has a copy on lane 0 only and group
+       k+1 on lane 1 only. With lane 0 stopped, group k+1's copy could pass
+       group k's.
+     - low
+     - Settled by Copy rules (issue-group order). A sentence under the pruned
+       copy's handling now says so.
+     - ``prune_review`` part ``order`` (such pairs with lane 0 stopped for 40
+       cycles, judged by the bench's issue-group order check; fails with a
+       FIFO that skips a busy lane); the same check in ``prune`` and
+       ``prune_slices`` under random ready
+   * - R-B10
+     - Slices prune on their own, and a write through the all-slices window can
+       reach them in different cycles, so copies of one descriptor can differ.
+     - low
+     - Settled by Source-member pruning and its subsection on changes in
+       flight.
+     - ``prune_slices`` (a random mask of pruning slices, and each slice turned
+       over alone in mid-traffic); ``prune_switch`` (changes through the window)
+   * - R-B11
+     - Software sets ``prune`` everywhere by a read-modify-write through the
+       all-slices window. The read returns slice 0's ``discard``, and the write
+       clears the ``discard`` of a slice that was draining.
+     - low
+     - Fixed in the specification (Other registers and resets): where
+       ``enable`` or ``discard`` differ between slices, ``prune`` is set per
+       slice.
+     - ``prune`` (window reads return slice 0's ``CTRL`` while the slices
+       differ, and window writes reach every slice). The software hazard itself
+       has no test.
+   * - R-B12
+     - A ``CTRL`` write cut off by ``reg_rst_n`` had no bound on when it takes
+       effect, so a read after the reset could be overtaken by it.
+     - medium
+     - Fixed in the specification (Other registers and resets): it takes
+       effect, if at all, before the first later request. This was read from
+       the register port's RTL: the core passes a captured request to the
+       slices within a few ``clk`` cycles and captures the next one only after
+       that, while the register side stays in reset for at least 30 ns.
+     - Not covered. ``readback`` cuts accesses to slice registers with
+       ``reg_rst_n`` but checks neither ``CTRL`` nor when the cut write lands.
+   * - R-B13
+     - A core reset in mid-traffic with ``prune`` at 1, or racing a ``CTRL``
+       write of 0x5.
+     - low
+     - Settled by Resets: the core reset clears ``CTRL``, and a pending write
+       is performed after it, once or twice with the same result.
+     - ``prune`` (a core reset clears ``prune``, and copies of the source port
+       go out again); ``resets`` (the core reset in each phase of a register
+       access). A core reset racing a ``CTRL`` write of 0x5 is not run.
+   * - R-B14
+     - ``ID`` is the same in both revisions, so software can tell revision B
+       only by writing ``CTRL`` bit 2, which also turns the slice off.
+     - low
+     - Fixed in the specification (Other registers and resets): the probe on
+       an idle slice and the restore.
+     - ``prune`` on revision B (bit 2 reads back in every slice and through
+       the window); ``resets`` reads ``ID`` in both. No test of revision A
+       writes bit 2, so its side of the probe is not run.
+   * - R-B15
+     - Some sentences described the implementation: the group FIFO, its slots,
+       and a cost argument for pruning port entries.
+     - low
+     - Rephrased at the pins, and the cost remark was removed. The proposed
+       rule that a pruned copy acts as an empty entry at every cycle was not
+       taken, because it does not hold under backpressure: an issue group
+       whose copies will all be pruned needs FIFO room until its member pick,
+       and one of empty entries does not. This was read from the RTL, and the
+       specification says so.
+     - The pin-level wording by ``prune`` (full rate with nothing held) and
+       ``prune_review`` part ``held``. The difference from empty entries is
+       not simulated.
