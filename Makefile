@@ -65,7 +65,7 @@ early: ci-layout
 	$(SIGNOFF) run signoff/mre_top.toml --early $(TOP_OUT)/3_place.def --out $(SIGNOFF_OUT)/early_top
 
 # What every change must pass; the sign-off runs and the layout go side by side
-ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad
+ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad review-b-bad
 	$(MAKE) ci-checks
 	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
 
@@ -114,7 +114,7 @@ checks-rev-b: signoff-slice-eco signoff-top-eco
 	@rm -f $(SIGNOFF_OUT)/eco_count.failed $(SIGNOFF_OUT)/eco_top_same.failed $(SIGNOFF_OUT)/checks_slice_eco.failed $(SIGNOFF_OUT)/checks_top_eco.failed
 	@rm -f $(SIGNOFF_OUT)/prune_hold.failed
 	$(MAKE) eco-count eco-count-bad || touch $(SIGNOFF_OUT)/eco_count.failed
-	$(MAKE) e5-check e5-bad || touch $(SIGNOFF_OUT)/prune_hold.failed
+	$(MAKE) e5-check e5-bad review-b-bad || touch $(SIGNOFF_OUT)/prune_hold.failed
 	$(MAKE) eco-top-same eco-top-same-bad || touch $(SIGNOFF_OUT)/eco_top_same.failed
 	$(MAKE) -k checks LEVEL=slice $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_eco.failed
 	$(MAKE) -k checks LEVEL=top $(REV_B_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_eco.failed
