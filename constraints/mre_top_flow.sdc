@@ -22,6 +22,8 @@ set scan_outside 100
 source [file join [file dirname [info script]] mre_top_ports.sdc]
 
 # Test controls
-# The tester holds them steady in each mode. They get the whole core period, and reach the reg_clk flops under the crossing bound below.
-set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+# The tester holds them steady in each mode, so this timing only steers repair. They keep the 1,000 ps that the scan_en
+# tree across the die takes at 1.0 GHz, and reach the reg_clk flops under the crossing bound below.
+set test_delay [expr {min(0, $core_period - 1000)}]
+set_input_delay {*}$outside -max $test_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min $test_delay [get_ports {scan_en test_mode}]

@@ -22,7 +22,7 @@ proc copy_pins {def_file} {
       continue
     }
     set layers [regexp -all -inline {\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry]
-    if {[llength $layers] != 6 || ![regexp {\+\s*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} [string trim $entry] -> x y]} {
+    if {[llength $layers] != 6 || ![regexp {\+\s*(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} [string trim $entry] -> status x y]} {
       fail_flow "pin $name of $def_file is not one placed shape in orientation N"
     }
     lassign $layers -> layer_name x0 y0 x1 y1
@@ -36,7 +36,7 @@ proc copy_pins {def_file} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     incr copied
   }
 
