@@ -15,6 +15,22 @@ mre_slice,setup_slack_ns,0.031569
 mre_slice,synth_cells,11002
 mre_slice,timed_endpoints,15326
 mre_slice,wire_length_um,192035
+mre_slice_1100,bench_intake_per_kcycle,1000
+mre_slice_1100,bench_lag4_intake_per_kcycle,500
+mre_slice_1100,bench_lane_copies_per_kcycle,1000
+mre_slice_1100,bench_latency_cycles,12
+mre_slice_1100,cell_area_um2,2555.7
+mre_slice_1100,core_area_um2,22290.4
+mre_slice_1100,die_area_um2,22290.4
+mre_slice_1100,excepted_endpoints,0
+mre_slice_1100,exceptions,2
+mre_slice_1100,hold_slack_ns,0.022583
+mre_slice_1100,period_ns,0.909
+mre_slice_1100,power_mw,50.9917
+mre_slice_1100,setup_slack_ns,0.011968
+mre_slice_1100,synth_cells,10938
+mre_slice_1100,timed_endpoints,15326
+mre_slice_1100,wire_length_um,196431
 mre_slice_eco,bench_intake_per_kcycle,1000
 mre_slice_eco,bench_lag4_intake_per_kcycle,500
 mre_slice_eco,bench_lane_copies_per_kcycle,1000
