@@ -168,6 +168,7 @@ define handoff_manifest
 			*_func.sdc) view="mode func" ;; \
 			*_shift.sdc) view="mode shift" ;; \
 			*_ports.sdc) view="boundary and port budgets, sourced by func and shift" ;; \
+			*_budgets.sdc) view="slice partition budgets of the grade's period, sourced by func and shift" ;; \
 			constraints/README) view="what the constraints need" ;; \
 			eco/*.tcl) view="ECO script on revision A's routed slice" ;; \
 			eco/rtl.patch) view="RTL change of revision B" ;; \

@@ -93,7 +93,11 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_CTS_SCRIPTS)
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_ROUTE_SCRIPTS)
 	$(top_env) $(call pnr,flow/top/route.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_route.log
 
-$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_route.odb flow/top/final.tcl flow/top/channel_rows.tcl
+# Timing ECO on the routed database
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/timing_eco.tcl flow/top/settings.tcl flow/top/corners.tcl
+	$(top_env) $(call pnr,flow/top/timing_eco.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_eco.log
+
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_eco.odb flow/top/final.tcl flow/top/channel_rows.tcl
 	$(top_env) $(call pnr,flow/top/final.tcl) 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
 # Clock balance and timing at each corner, one corner a session as sign-off times them

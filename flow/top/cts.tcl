@@ -304,7 +304,18 @@ detailed_placement
 # Trees below the taps, behind the clock gates and on reg_clk
 # Nets behind the gates are named, since with -clk_nets a gated net gets a
 # tree only when it is listed.
-set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [$port_tap_net getName] [[[$block findBTerm reg_clk] getNet] getName]]]
+set register_clock_net [[$block findBTerm reg_clk] getNet]
+if {$clock_pin_cell ne ""} {
+  # The reg_clk pin gets its buffer beside it, for the same reason as clk's.
+  set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+  set core_x [[$block getCoreArea] xMin]
+  set register_pin_buffer [trunk_buffer reg_clk_pin_buffer [expr {$core_x + $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $clock_pin_cell]
+  set loads [lmap iterm [$register_clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set register_clock_net [drive $register_pin_buffer $loads]
+  [$register_pin_buffer findITerm A] connect [[$block findBTerm reg_clk] getNet]
+  detailed_placement
+}
+set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [$port_tap_net getName] [$register_clock_net getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -99,6 +99,11 @@ set hold_margin 12
 # routing took 8 ps from two copy-ready inputs that global routing had left at
 # zero; the 1.0 GHz grade aims at zero.
 set setup_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : 0}]
+# The timing ECO on the routed top moves the cells of the paths under this
+# slack to SLVT, in ps. At the 1.1 GHz grade flat timing read the copy of
+# scan_out[17] 7 ps worse than the top's own timing on the slice views (run g6);
+# the 1.0 GHz grade needs no ECO.
+set eco_vt_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : ""}]
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over
