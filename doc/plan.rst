@@ -696,3 +696,135 @@ Die of the block                                816.75 x 260.55 um
 =============================================== =====================
 
 The die area is the figure for the locked limit ``die_area_um2``.
+
+Speed grade 1.1 GHz
+-------------------
+
+The 1.1 GHz grade is revision A built again for a core clock of 909 ps at SS,
+for a chip whose core runs at 1.1 GHz. It has revision A's RTL (frozen at
+``27dafbb``), testbench, modes, crossings and exceptions, and it drops into
+revision A's slot: the slice and the top keep revision A's outline, and both
+levels copy every signal pin's layer, shape and place from revision A's routed
+DEF instead of placing their own (``flow/common/pins_from.tcl``). The reserved
+M7 bands follow from the outline and are the same. ``make`` builds the grade in
+``build/grade`` with ``MRE_PERIOD=909`` (``flow/grade.mk``), and its sign-off
+configurations are ``signoff/mre_slice_1100.toml`` and
+``signoff/mre_top_1100.toml``, whose ``[frozen]`` tables hold pins, pin order
+and outline against revision A's routed layouts.
+
+Constraints
+~~~~~~~~~~~
+
+Both grades come from the same SDC files. Each mode's SDC sets ``core_period``
+from ``MRE_PERIOD``, which the build exports and each sign-off mode sets in its
+``vars``, and everything that follows the period is computed from it.
+
+=============================================== ============== ==============
+Item                                            1.0 GHz        1.1 GHz
+=============================================== ============== ==============
+``clk`` period in ``func``                      1,000 ps       909 ps
+``fab_*``, ``lnk_*`` outside delay, both modes  450 ps         450 ps
+``cpy_*`` outside delay, both modes             500 ps         500 ps
+Crossing and reset bounds (``set_max_delay``)   1,000 ps       909 ps
+Clock-path transition limit                     60 ps          54.5 ps
+Port skew at the port registers (sign-off)      50 ps          45.4 ps
+Slice partition budgets                         below          below
+=============================================== ============== ==============
+
+The outside delays stay in picoseconds in both modes, because the neighbours'
+clock-to-output delay and wires do not shrink with our clock. Every port path
+therefore loses the whole 91 ps.
+
+Clock transition at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We keep the rule of the 1.0 GHz grade and derive the limit again from the
+period: 6% of 909 ps is 54.5 ps. The register clock pins are characterized
+from 5 to 320 ps and the SRAM clock pin from 9 to 227 ps, so 54.5 ps keeps
+every clock pin in the lower quarter of its tables, where the clock-to-output
+delay moves little with the slew. A limit above that would spend more of a
+shorter period on the slew dependence of every launch. The SDCs compute the
+limit as ``0.06 * core_period``, so the 1.0 GHz grade keeps its 60 ps.
+
+The released trees read 56.3 ps (slice, at an SRAM clock buffer) and 58.6 ps
+(top, at the root's input) at SS, over 54.5 ps. The slice's tree at 909 ps met
+the limit without a change (48.5 ps, run ``g4``). At the top the ``clk``
+port's driver fed the root and the port tap over the strip, and the ``reg_clk``
+port's driver fed its tree's root, so the grade puts one ``BUFx4`` beside each
+of the two pins (``clock_pin_cell``); the top's trees then read 51.5 ps (run
+``g7``).
+
+Partition budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived again from the flat paths of release 1.0. The flat
+timing script prints, for each group of slice pins, the largest share of the
+top (inputs) or of the slice (outputs), counted from the mean clock arrival at
+the slice's registers. We read them on release 1.0's layouts (run ``g0``), then
+gave each input group about 20 ps above the top's share and left the slice the
+rest of the period.
+
+===================================== ============ ============ ============
+Slice pins                            Flat share   Outside      Inside
+                                      (r02)        at 909 ps    at 909 ps
+===================================== ============ ============ ============
+Spine and reset (``rst``, ``spn_*``)  top 561.7    580 ps       329 ps
+Link state (``lst_*``)                top 565.5    585 ps       324 ps
+Control field (``ctl_valid`` ...)     top 548.7    570 ps       339 ps
+``cpy_ready``                         top 547.4    570 ps       339 ps
+Answers to the top (``crd_return``,   slice 268.4  600 ps       309 ps
+``tok_done``, ``ctl_r*``)
+Copy outputs (``cpy_valid``,          slice 241.7  660 ps       249 ps
+``cpy_data``)
+===================================== ============ ============ ============
+
+The copy outputs are the exception. Their flat path runs from a slice's output
+register through the top's short route to the block pin, against 500 ps outside
+the block, and it also carries the skew between the slice's output registers
+and the top's port registers. On release 1.0's layouts timed at 909 ps it is
+the worst flat path, so the top's share grows to 660 ps and the slice must
+deliver the copies 249 ps after its clock. The budgets stand in
+``constraints/mre_slice_budgets.sdc``, which the slice's SDCs and the flat
+timing script both read. The scan ports in ``func`` keep the control group's
+budget.
+
+Where the slack comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any work, release 1.0's layouts timed flat at 909 ps (run ``g0``) fail
+setup at 401 endpoints, worst -56.8 ps at ``cpy_data[483]`` from
+``u_slice_4/u_fifo.g_out[1].data_q[15]``, the output register of a copy lane,
+with -7,744 ps in all. Hold is unchanged at +41.6 ps (SS) and +9.4 ps (FF).
+
+We took the levers in this order, each read from the paths:
+
+#. Vt assignment. Repair already uses SLVT for logic, but leaves the flops and
+   clock gates alone. After each repair the grade's slice moves the flops and
+   clock gates at the ends of the paths under 20 ps to SLVT
+   (``flow/common/vt_swap.tcl``), which cuts a third of a flop's
+   clock-to-output delay and of a gate's setup time. The first slice at 909 ps
+   missed by 29.7 ps at the FIFO's clock gates behind ``cpy_ready``; with the
+   swap it met.
+#. The copy outputs' budget, as above, which sends the output registers and
+   buffers of every copy to SLVT in the slice.
+#. At the top, setup repair keeps 15 ps in hand (``setup_margin``), because
+   detailed routing took 8 ps from two ``cpy_ready`` inputs that global
+   routing had left at zero.
+#. The top's chain 0 starts and ends on flops of the ungated clock. Sign-off
+   counts those flops among the port registers, and a gated end flop came
+   121 ps after the port registers' mean.
+#. The flow's constraints give ``scan_en`` and ``test_mode`` at the top the
+   1,000 ps that their tree across the die takes at 1.0 GHz. Sign-off holds
+   them constant in ``func`` and times them at 10 ns in ``shift``, so their
+   timing in the flow only steers repair, which at 909 ps spent itself on
+   them.
+#. A timing ECO on the routed top moves the cells of every path under 15 ps
+   at SS to SLVT (``flow/top/timing_eco.tcl``), which keeps every wire. It
+   took the copy of ``scan_out[17]`` from ``u_slice_7``, which flat timing read
+   7 ps worse than the top's own timing on the slice's views, from -6.8 to
+   +11.5 ps.
+
+Useful skew inside the slice and a change of the trees' structure were not
+needed. The SLVT share stays under the ceiling of 32% by the project's own
+check: 8.0% of the slice's cells and 26.1% of the top's (runs ``g4`` and
+``g7``).

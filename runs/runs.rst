@@ -53,4 +53,23 @@ r02    f8ed331   release 1.0: both      +53.8     0          +8.1      23 over  
 t04x   (scratch) rows from the          -331.1    -23,586    n/a       n/a        n/a    n/a          ``t04_channel_rows``
                  floorplan on, through
                  global-route repair
+g0     (scratch) r02's layouts timed     -56.8     -7,744     +9.4      n/a        n/a    n/a          ``g01_grade_1100``
+                 flat at 909 ps
+g1     (before   grade slice GDS,      -29.7     n/a        n/a       n/a        0      n/a          ``g01_grade_1100``
+       bc85356)  909 ps
+g2     bc85356   grade slice GDS,      +2.3      0          n/a       n/a        0      n/a          ``g01_grade_1100``
+                 sequential SLVT
+g3     198bb26   grade slice and top   -8.1      n/a        +8.6      n/a        0      n/a          ``g01_grade_1100``
+                 GDS, copy budget
+g4     90e6876   grade slice, pins     +12.0     0          +22.6     1 over     0      2,556        ``g01_grade_1100``
+                 copied, whole                                        reserve
+                 sign-off (SIGNOFF
+                 PASS, --record)
+g5     90e6876   grade top GDS, chain  -78.5     -744       +10.4     n/a        0      n/a          ``g01_grade_1100``
+                 ends ungated
+g6     c54fdf6   grade top GDS,        +0.3      0          +8.7      n/a        0      n/a          ``g01_grade_1100``
+                 scan_en relaxed in
+                 the flow
+g7     8c5faf9   grade top GDS with    +3.8      0          +8.4      15 over    0      n/a          ``g01_grade_1100``
+                 timing ECO                                           reserve
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
