@@ -129,6 +129,39 @@ reroutes 78 nets, and detailed routing of those nets needs four iterations
 No channel report is written for the ECO slice, so the use of the lane
 channels after the ECO was not measured.
 
+1.1 GHz grade
+-------------
+
+The grade's slice (run ``g4``) has revision A's outline, macro places and
+pins, so its lane channels are the same 14.06 and 13.95 um. Their use moves
+little against ``r02``. The figures are from the grade's
+``3_place_channels.rpt``, ``5_1_grt_channels.rpt`` and
+``6_final_channels.rpt``.
+
+============ ============== ============== ============== ============
+Lane, layer  ``g4``,        ``g4``, at     ``g4``,        ``r02``,
+             placement      routing        routed         routed
+============ ============== ============== ============== ============
+0, M3        25.3% (88.4%)  24.6% (82.1%)  22.1%          21.0%
+0, M5        24.6% (84.2%)  24.2% (75.8%)  27.7%          27.9%
+1, M3        25.0% (75.8%)  26.9% (69.5%)  23.7%          20.2%
+1, M5        23.8% (75.8%)  25.5% (75.8%)  29.3%          27.0%
+============ ============== ============== ============== ============
+
+The grade's slice routes with one gcell edge one track over the router's
+reserve at the end of global routing, with free tracks in its raw capacity,
+and detailed routing ends with 0 violations.
+
+The grade's top (run ``g7``) has revision A's north strip, channels and pins.
+Its first global route ends with 15 edges one track over the reserve, against
+23 in ``r02``, all with free tracks. The tightest spot, at 104%, is at
+(234.8, 231.4) um on the north edge of slice 2 by its clock and spine pins,
+where ``r02``'s was too. The repair after global routing inserts 636 buffers in
+design repair and 2,235 hold buffers, about as many as in ``r02``, and the
+incremental route ends with 13 edges over the reserve by one track, all with
+free tracks. Detailed routing ends with 0 violations. The timing ECO that
+follows changes no wire (``g01_grade_1100``).
+
 DRC
 ---
 
