@@ -68,6 +68,23 @@ mre_top,setup_slack_ns,0.053798
 mre_top,synth_cells,2458
 mre_top,timed_endpoints,7698
 mre_top,wire_length_um,284270
+mre_top_1100,bench_intake_per_kcycle,1000
+mre_top_1100,bench_lag4_intake_per_kcycle,500
+mre_top_1100,bench_lane_copies_per_kcycle,1000
+mre_top_1100,bench_latency_cycles,12
+mre_top_1100,cell_area_um2,1189.54
+mre_top_1100,core_area_um2,212363
+mre_top_1100,die_area_um2,212804
+mre_top_1100,excepted_endpoints,380
+mre_top_1100,exceptions,12
+mre_top_1100,hold_slack_ns,0.000207
+mre_top_1100,max_delays_ns,0.909
+mre_top_1100,period_ns,0.909
+mre_top_1100,power_mw,411.358
+mre_top_1100,setup_slack_ns,0.012196
+mre_top_1100,synth_cells,2472
+mre_top_1100,timed_endpoints,7698
+mre_top_1100,wire_length_um,284804
 mre_top_eco,bench_intake_per_kcycle,1000
 mre_top_eco,bench_lag4_intake_per_kcycle,500
 mre_top_eco,bench_lane_copies_per_kcycle,1000
