@@ -165,8 +165,8 @@ follows changes no wire (``g01_grade_1100``).
 DRC
 ---
 
-The sign-off's DRC passed in all four configurations of ``r02``, with 0
-markers judged. In each, the GDS holds every wire, via, pin and cell of the
+The sign-off's DRC passed in all four configurations of ``r02``, and in both
+of the 1.1 GHz grade's (runs ``g4`` and ``g7``), with 0 markers judged. In each, the GDS holds every wire, via, pin and cell of the
 database, and the deck ran 258 rules on a sample of windows, as the sign-off
 draws them.
 
@@ -177,6 +177,9 @@ Configuration      Windows run  Markers judged   Markers not judged
 ``mre_slice_eco``  46 of 230    0                16,663 in 12 rules
 ``mre_top``        443 of 2,214 0                113,407 in 15 rules
 ``mre_top_eco``    443 of 2,214 0                113,434 in 15 rules
+``mre_slice_1100`` 46 of 230    0                17,120 (``g4``)
+``mre_top_1100``   443 of 2,214 0                113,852 in 15 rules
+                                                 (``g7``)
 ================== ============ ================ ===================
 
 The markers not judged lie in rules that stock blocks of the kit break too,

@@ -118,7 +118,7 @@ Top run                                  g3           g5           g6           
 Setup at SS, flow's timing (ps)          -8.1         -78.5        +0.3         +3.8
 Hold at FF, flow's timing (ps)           +8.6         +10.4        +8.7         +8.4
 Flat setup / hold, own check (ps)        n/a          n/a          -6.8 / +8.5  +11.5 / +8.4
-Port skew, sign-off (ps, limit 45.4)     121          30.5         n/a          see below
+Port skew, sign-off (ps, limit 45.4)     121          30.5         n/a          18.1
 Clock slew at SS, own check (ps)         54.2         n/a          56.4         51.5
 SLVT share of the top, own check         n/a          n/a          n/a          26.1%
 ======================================== ============ ============ ============ =============
@@ -130,6 +130,28 @@ reset), flat timing passes in both modes (worst setup +11.5 ps at
 ``scan_out[17]``, hold +8.4 ps at FF; the largest top share at a slice pin is
 535.5 ps of 570 ps at ``u_slice_7/cpy_ready[1]``), and clock slew passes at
 every corner and mode (51.5 ps at SS).
+
+The whole sign-off of g7's top with ``--record``
+(``signoff run signoff/mre_top_1100.toml --record``) ends::
+
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  frozen       3 of 3 items passed
+  figures: ... power_mw=411.36 period_ns=0.909 setup_slack_ns=0.012196 hold_slack_ns=0.000207 ...
+  SIGNOFF PASS mre_top_1100: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its items read port skew 18.1 ps of 45.4 ps at SS
+(``u_intake.link_lag[7]``), static IR drop 0.64% on VSS and 0.53% on VDD of
+0.8%, the worst at a trunk repeater in the north strip, DRC with 0 markers
+judged in 443 of 2,214 windows (113,852 markers in the 15 rules that stock
+blocks break too, not judged), frozen pins, pin order and outline with 0
+changes against revision A, and the worst hold at FF +0.2 ps at
+``cpy_ready[4]`` into ``u_slice_2/cpy_ready[0]``. The drop came under its
+share without a change of the grid, so the M5 and M6 grid under the reserved
+bands, whose cause of 3.26% and 3.91% was never found, was not tried again and
+that cause is still not known. The slice's sign-off with ``--record`` (g4's
+layout) read IR 0.30% of 1.2%, DRC 0 judged in 46 of 230 windows, and 0
+changes of pins, pin order and outline.
 
 .. image:: images/grade_top_final.png
    :alt: the grade's routed top, eight slices under the north strip
