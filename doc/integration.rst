@@ -37,6 +37,26 @@ a layout that is out of date is rebuilt first. Each folder has a ``MANIFEST``
 with the sha256 of every file and the corner or mode of each view.
 ``make signoff`` builds both revisions and signs off every level.
 
+In revision B the chip must set bit 7 of a descriptor's source field for a
+packet that came from another card, since only a source with bit 7 at 0 can
+match a card port and be pruned (Mosbach-MRE interface, section Source-member
+pruning). The block cannot check this.
+
+1.1 GHz grade
+~~~~~~~~~~~~~
+
+A faster grade of revision A runs its core clock at 909 ps (1.1 GHz) at SS. It
+has revision A's function, outline, pins, pin order and reserved M7 bands, so
+the chip can take either grade into the same slot; only the timing views, the
+constraints' period and the layout inside differ. Its port budgets stay in
+picoseconds: 450 ps outside on the north ports and 500 ps on the copy ports,
+as at 1.0 GHz. ``make gds-top-1100`` builds it in ``build/grade``,
+``make handoff`` writes its views into ``build/handoff/grade_1100``, and its
+sign-off configurations are ``signoff/mre_slice_1100.toml`` and
+``signoff/mre_top_1100.toml``. Every SDC of the hand-off sets
+``core_period`` to its grade's period (Mosbach-MRE plan, section Speed grade
+1.1 GHz).
+
 Pins
 ----
 
