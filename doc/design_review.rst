@@ -497,3 +497,60 @@ part was seen to fail on a bad copy of the RTL in ``make review-b-bad``.
      - The pin-level wording by ``prune`` (full rate with nothing held) and
        ``prune_review`` part ``held``. The difference from empty entries is
        not simulated.
+
+1.1 GHz grade
+-------------
+
+The plan's section on the 1.1 GHz grade and the grade's draft limits were
+reviewed against the budgets, at the limits and at the mode changes, by
+reading and arithmetic on the requirements, the plan, the draft limits and the
+figures of release 1.0. The plan and the limits were fixed as below before the
+limits were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The draft held the north and south port delays as 45% and 50% of the
+       period, which gives 409 ps and 455 ps where the requirements give
+       450 ps and 500 ps, and let the copy output pass with 37 ps it does not
+       have.
+     - high
+     - The port budgets stay at 450 ps and 500 ps in both modes; every port
+       path counts the whole 91 ps as lost.
+     - The grade's top sign-off with those budgets (``g7``, SIGNOFF PASS);
+       the copy output and intake paths before and after in run record
+       ``g01_grade_1100``.
+   * - G2
+     - The work was sized from each level alone, leaving out flat timing,
+       whose +34.2 ps at 1.0 GHz is the lowest measured slack.
+     - medium
+     - The flat worst path at 909 ps is named before the work is sized.
+     - Run ``g0`` (-56.8 ps at ``cpy_data[483]``); flat timing at 909 ps in
+       both modes at both corners on the grade (``g7``: +11.5 ps setup,
+       +8.4 ps hold).
+   * - G3
+     - Only the outline's area was locked, so another shape and moved pins
+       would pass and no longer fit the 1.0 GHz grade's slot.
+     - medium
+     - Width and height are locked at both levels; both configurations keep
+       pins, pin order and outline against revision A's routed layouts.
+     - The sign-off's ``frozen`` check (``g4`` and ``g7``: 0 changes, after
+       ``g3`` found 243 slice pins moved) and the width and height goals.
+   * - G4
+     - The plan rounded the port skew bound (5% of 909 ps) up to 45.5 ps.
+     - low
+     - The plan states 45.4 ps.
+     - The ``clocks`` check of the grade's top (``g7``: 18.1 ps).
+   * - G5
+     - The released top configuration applies the functional port budgets in
+       ``shift`` too, where a share of the period would be a share of 10 ns.
+     - low
+     - Fixed by G1: the budgets are in nanoseconds in both modes.
+     - The ``sdc`` check of the grade's top in ``shift`` (``g7``).
