@@ -17,7 +17,7 @@ GRADE_CHECKS = $(GRADE_VARS) CHECKS_OUT=build/checks/grade \
 gds-slice-1100: $(SLICE_OUT)/6_final.def
 	$(MAKE) $(GRADE_VARS) gds-slice final-slice
 
-views-slice-1100:
+views-slice-1100: gds-slice-1100
 	$(MAKE) $(GRADE_VARS) views-slice
 
 gds-top-1100: views-slice-1100 top-layout
