@@ -166,7 +166,9 @@ DRC
 ---
 
 The sign-off's DRC passed in all four configurations of ``r02``, and in both
-of the 1.1 GHz grade's (runs ``g4`` and ``g7``), with 0 markers judged. In each, the GDS holds every wire, via, pin and cell of the
+of the 1.1 GHz grade's (runs ``g4`` and ``g7``, and again in release run
+``r03``, which also passed all four of ``r02``'s on the same layouts), with 0
+markers judged. In each, the GDS holds every wire, via, pin and cell of the
 database, and the deck ran 258 rules on a sample of windows, as the sign-off
 draws them.
 

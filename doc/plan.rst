@@ -748,7 +748,7 @@ limit as ``0.06 * core_period``, so the 1.0 GHz grade keeps its 60 ps.
 
 The released trees read 56.3 ps (slice, at an SRAM clock buffer) and 58.6 ps
 (top, at the root's input) at SS, over 54.5 ps. The slice's tree at 909 ps met
-the limit without a change (48.5 ps, run ``g4``). At the top the ``clk``
+the limit without a change (53.7 ps, run ``r03``). At the top the ``clk``
 port's driver fed the root and the port tap over the strip, and the ``reg_clk``
 port's driver fed its tree's root, so the grade puts one ``BUFx4`` beside each
 of the two pins (``clock_pin_cell``); the top's trees then read 51.5 ps (run

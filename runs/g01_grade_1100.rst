@@ -63,7 +63,9 @@ Copy outputs (ps)        +18.6      n/a        +30.8      +45.1
 The sign-off of g4 (``signoff run signoff/mre_slice_1100.toml``) passed 29
 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for
 the grade yet; setup +12.0 ps, hold +22.6 ps, power 51.0 mW. The clock slew
-check read 48.5 ps at SS against the grade's 54.5 ps.
+check read 48.5 ps at SS on g2's layout against the grade's 54.5 ps; on g4's
+layout, which the release run ``r03`` rebuilt byte for byte, it reads 53.7 ps
+at the buffer of lane 1's DF memory clock.
 
 Pins
 ----

@@ -53,7 +53,7 @@ r02    f8ed331   release 1.0: both      +53.8     0          +8.1      23 over  
 t04x   (scratch) rows from the          -331.1    -23,586    n/a       n/a        n/a    n/a          ``t04_channel_rows``
                  floorplan on, through
                  global-route repair
-g0     (scratch) r02's layouts timed     -56.8     -7,744     +9.4      n/a        n/a    n/a          ``g01_grade_1100``
+g0     (scratch) r02's layouts timed   -56.8     -7,744     +9.4      n/a        n/a    n/a          ``g01_grade_1100``
                  flat at 909 ps
 g1     (before   grade slice GDS,      -29.7     n/a        n/a       n/a        0      n/a          ``g01_grade_1100``
        bc85356)  909 ps
@@ -72,4 +72,11 @@ g6     c54fdf6   grade top GDS,        +0.3      0          +8.7      n/a       
                  the flow
 g7     8c5faf9   grade top GDS with    +3.8      0          +8.4      15 over    0      n/a          ``g01_grade_1100``
                  timing ECO                                           reserve
+r03    2712b9c   release 1.1: both     +12.2     0          +0.2      15 over    0      1,190 top    ``r03_release``
+                 revisions and the                                    reserve
+                 grade, clean
+                 checkout, --release,
+                 six SIGNOFF PASS,
+                 make handoff (grade
+                 top's figures)
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
