@@ -108,6 +108,9 @@ TT and FF (first entry of each table), so the fast view has the fast delays.
 Not checked
 -----------
 
-The DRC ran on the sign-off's sample of windows only, and no further draw was
-run on the grade. The grade's top holds at FF by 0.2 ps beyond the 8 ps of
+The DRC ran on the sign-off's sample of windows. A further draw on the grade's
+layouts (``--only drc --seed 2`` on the slice and the top, in the working tree,
+whose grade layouts are these byte for byte) passed at both levels, 46 and 443
+other windows; overlap with the first draw was not counted, and no draw covers
+every window. The grade's top holds at FF by 0.2 ps beyond the 8 ps of
 hold uncertainty at the copy-ready inputs (README, Known weaknesses).
