@@ -82,8 +82,9 @@ For each entry:
 
 Slice control ``enable`` at 0 makes the slice drop every descriptor (no copy).
 Slice control ``discard`` at 1 drops copies as described under flow control.
-In revision B, slice control ``prune`` at 1 drops copies as described under
-source-member pruning.
+In revisions B and C, slice control ``prune`` at 1 drops copies as described
+under source-member pruning, and in revision C slice control ``keep_ports``
+narrows that rule to LAG entries.
 
 Entries of one descriptor are issued in list order, ``LANES`` at a time. The
 entries issued in one cycle form an issue group, and entry ``i`` of the walk
@@ -279,8 +280,11 @@ Offset   Name                Acc   Contents
 ======== =================== ===== =============================================
 0x00     ``CTRL``            RW    bit 0 ``enable`` (reset 0), bit 1
                                    ``discard`` (reset 0), bit 2 ``prune``
-                                   (reset 0, revision B only, below; in
+                                   (reset 0, revisions B and C, below; in
                                    revision A it reads 0 and a write to it is
+                                   ignored), bit 3 ``keep_ports`` (reset 0,
+                                   revision C only, below; in revisions A
+                                   and B it reads 0 and a write to it is
                                    ignored), other bits read 0
 0x01     ``SLICE_STATUS``    R     bit 0: group-table clear finished, bit 1:
                                    input queue empty, bit 2: no copy held,
@@ -303,12 +307,14 @@ handles from about two cycles after the write reaches it.
 Source-member pruning
 ---------------------
 
-The block ships in two revisions. Revision A is the design as frozen, and
-revision B adds source-member pruning to every copy lane. Everything else in
-this document holds for both. In revision A, ``CTRL`` bit 2 reads 0, a write
-to it is ignored and no copy is ever pruned.
+The block ships in three revisions. Revision A is the design as frozen,
+revision B adds source-member pruning to every copy lane, and revision C adds
+the choice to keep copies from port entries (``keep_ports``, below).
+Everything else in this document holds for all three, and what this section
+says of revision B holds for revision C while ``keep_ports`` is 0. In revision
+A, ``CTRL`` bit 2 reads 0, a write to it is ignored and no copy is ever pruned.
 
-In revision B, ``CTRL`` bit 2 (``prune``) is read and written like the other
+In revisions B and C, ``CTRL`` bit 2 (``prune``) is read and written like the other
 ``CTRL`` bits and is 0 after a core reset. While it is 0 the slice behaves
 exactly as revision A. While it is 1, a lane drops a copy whose card port
 equals the descriptor's source port. The comparison takes the whole 8-bit
@@ -421,18 +427,62 @@ them follow ``prune`` at 0.
 Other registers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CTRL`` holds ``enable`` and ``discard`` beside ``prune``. A write through the
-all-slices window sets all three in every slice, and a read there returns slice
-0's value. Where the slices' ``enable`` or ``discard`` differ, ``prune`` is
-therefore set by a read-modify-write of each slice's own ``CTRL``.
+``CTRL`` holds ``enable`` and ``discard`` beside ``prune`` (and, in revision
+C, ``keep_ports``). A write through the all-slices window sets all of them in
+every slice, and a read there returns slice 0's value. Where the slices'
+``enable`` or ``discard`` differ, ``prune`` and ``keep_ports`` are therefore set
+by a read-modify-write of each slice's own ``CTRL``.
 
 A ``CTRL`` write that a register-port reset abandons takes effect, if at all,
 before the first request after that reset is performed, so a read of ``CTRL``
 after the reset returns the value in force.
 
-``ID`` is the same in both revisions. Software tells them apart on an idle
-slice by writing 0x4 to its ``CTRL`` and reading it back (0x0 in revision A,
-0x4 in revision B). It then writes the old value back.
+``ID`` is the same in all three revisions. Software tells them apart on an
+idle slice by writing 0xC to its ``CTRL`` and reading it back: 0x0 in revision
+A, 0x4 in revision B and 0xC in revision C. It then writes the old value back
+at once. Until it does, that slice has ``enable`` and ``discard`` at 0 and
+``prune`` (and in revision C ``keep_ports``) at 1, and a later
+read-modify-write that sets only ``enable`` would turn pruning on in that slice
+alone. The probe takes no copy of the slice and needs no descriptor to be
+stopped, but it must not overlap a write of the same ``CTRL`` by other
+software.
+
+Keeping port entries (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B prunes a copy from a port entry that names the source port as well
+as a chosen LAG member equal to it. Revision C lets software choose. ``CTRL``
+bit 3 (``keep_ports``) is read and written like the other ``CTRL`` bits and is
+0 after a core reset.
+
+* While ``keep_ports`` is 0, the slice behaves exactly as revision B, whatever
+  ``prune`` is.
+* While ``prune`` is 0, ``keep_ports`` has no effect and no copy is pruned.
+* While ``prune`` and ``keep_ports`` are both 1, a copy from a port entry is
+  never pruned, and a copy from a LAG entry is pruned when its chosen member
+  equals the source port, by the comparison of revision B (``source[7]`` at 0
+  and ``source[6:0]`` equal to the chosen member's card port). The lane still
+  does not pick another member.
+
+Everything else said of a pruned copy above holds unchanged: what the issue
+group, the order, the counters and the credits see, the room a slice needs, and
+that a held issue group keeps the outcome it had at its member pick.
+
+A lane reads ``keep_ports`` at its member pick, the same register at which it
+reads ``prune``. A ``CTRL`` write taken at the slice ports at edge W changes
+``keep_ports`` at edge W+1, as it changes ``prune``, so member picks at edge
+W+1 or earlier use the old value and those at edge W+2 or later the new one,
+for both bits in the same write. At ``mre_top`` the rule for ``prune`` above
+holds for ``keep_ports`` too, and a single write that changes both (``CTRL``
+from 0x5 to 0xD, say) never lets a member pick see one bit new and the other
+old.
+
+Example: slice 2 with ``prune`` and ``keep_ports`` at 1 walks a group whose
+first entry is a port entry for card port 0x21 and whose second is a LAG entry
+whose chosen member is card port 0x21, for a descriptor with source 0x21. Lane
+0 sends a copy with ``port`` 1 and lane 1 sends nothing. With ``keep_ports`` at
+0 (revision B's behaviour) neither lane sends a copy, and with source 0xA1 both
+send one.
 
 Remote-down vector
 ------------------
