@@ -1,0 +1,87 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "build/eco/rtl/mre_pkg.sv",
+    "build/eco/rtl/common/mre_clock_gate.sv",
+    "build/eco/rtl/common/mre_reset_sync.sv",
+    "build/eco/rtl/common/mre_sram_256x128.sv",
+    "build/eco/rtl/common/mre_sram_256x64.sv",
+    "build/eco/rtl/common/mre_sync.sv",
+    "build/eco/rtl/slice/mre_copy_lane.sv",
+    "build/eco/rtl/slice/mre_group_fifo.sv",
+    "build/eco/rtl/slice/mre_issue.sv",
+    "build/eco/rtl/slice/mre_remote_down.sv",
+    "build/eco/rtl/slice/mre_slice.sv",
+    "build/eco/rtl/slice/mre_slice_clear.sv",
+    "build/eco/rtl/slice/mre_slice_queue.sv",
+    "build/eco/rtl/slice/mre_slice_regs.sv",
+    "build/eco/rtl/slice/mre_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "build/eco/rtl/top/mre_intake.sv",
+      "build/eco/rtl/top/mre_reg_core.sv",
+      "build/eco/rtl/top/mre_reg_port.sv",
+      "build/eco/rtl/top/mre_reset_ctrl.sv",
+      "build/eco/rtl/top/mre_spine.sv",
+      "build/eco/rtl/top/mre_table_cmd.sv",
+      "build/eco/rtl/top/mre_top.sv",
+      "build/eco/model/mre_model_pkg.sv",
+      "build/eco/tb/mre_tb_if.sv",
+      "build/eco/tb/mre_bench_pkg.sv",
+      "build/eco/tb/mre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lag4",
+      "+test=ready +seed=1",
+      "+test=ready +seed=2",
+      "+test=resets +seed=1",
+      "+test=tables",
+      "+test=stop",
+      "+test=readback",
+      "+test=prune +seed=1",
+      "+test=prune_switch +seed=2",
+      "+test=prune_slices +seed=3"
+    ],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/model/mre_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "constraints/mre_slice_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_copies_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
