@@ -285,7 +285,8 @@ Offset   Name                Acc   Contents
                                    ignored), bit 3 ``keep_ports`` (reset 0,
                                    revision C only, below; in revisions A
                                    and B it reads 0 and a write to it is
-                                   ignored), other bits read 0
+                                   ignored), other bits read 0 and are
+                                   written as 0
 0x01     ``SLICE_STATUS``    R     bit 0: group-table clear finished, bit 1:
                                    input queue empty, bit 2: no copy held,
                                    bits 7:4 input-queue occupancy
@@ -311,8 +312,9 @@ The block ships in three revisions. Revision A is the design as frozen,
 revision B adds source-member pruning to every copy lane, and revision C adds
 the choice to keep copies from port entries (``keep_ports``, below).
 Everything else in this document holds for all three, and what this section
-says of revision B holds for revision C while ``keep_ports`` is 0. In revision
-A, ``CTRL`` bit 2 reads 0, a write to it is ignored and no copy is ever pruned.
+says of revision B holds for revision C, except that ``keep_ports`` at 1 keeps
+the copies of port entries (below). In revision A, ``CTRL`` bit 2 reads 0, a
+write to it is ignored and no copy is ever pruned.
 
 In revisions B and C, ``CTRL`` bit 2 (``prune``) is read and written like the other
 ``CTRL`` bits and is 0 after a core reset. While it is 0 the slice behaves
@@ -437,23 +439,30 @@ A ``CTRL`` write that a register-port reset abandons takes effect, if at all,
 before the first request after that reset is performed, so a read of ``CTRL``
 after the reset returns the value in force.
 
-``ID`` is the same in all three revisions. Software tells them apart on an
-idle slice by writing 0xC to its ``CTRL`` and reading it back: 0x0 in revision
-A, 0x4 in revision B and 0xC in revision C. It then writes the old value back
-at once. Until it does, that slice has ``enable`` and ``discard`` at 0 and
-``prune`` (and in revision C ``keep_ports``) at 1, and a later
+``ID`` is the same in all three revisions. Software tells them apart by a
+probe of one slice's own ``CTRL`` while that slice has ``enable`` at 0 and
+``SLICE_STATUS`` bits 1 and 2 at 1, for example after a core reset and before
+the slice is first enabled. It reads ``CTRL``, writes 0xC, reads it back and
+at once writes the first value back. The second read gives 0x0 in revision A,
+0x4 in revision B and 0xC in revision C. Until the write-back, a
 read-modify-write that sets only ``enable`` would turn pruning on in that slice
-alone. The probe takes no copy of the slice and needs no descriptor to be
-stopped, but it must not overlap a write of the same ``CTRL`` by other
-software.
+alone.
+
+A core reset between the probe's write and its read also gives 0x0, and a
+register-port reset that abandons the write before it takes effect gives the
+first value. Software therefore repeats the probe once when it reads anything
+but 0x4 or 0xC. The probe must not overlap another write of that ``CTRL``,
+which includes a write through the all-slices window. On a slice with
+``enable`` at 1 the probe drops every descriptor walked before the write-back,
+and prunes a copy of the source port that was walked before the probe but
+picked after it, so it is not used there.
 
 Keeping port entries (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision B prunes a copy from a port entry that names the source port as well
-as a chosen LAG member equal to it. Revision C lets software choose. ``CTRL``
-bit 3 (``keep_ports``) is read and written like the other ``CTRL`` bits and is
-0 after a core reset.
+as a chosen LAG member equal to it. Revision C lets software choose with
+``CTRL`` bit 3 (``keep_ports``).
 
 * While ``keep_ports`` is 0, the slice behaves exactly as revision B, whatever
   ``prune`` is.
@@ -469,13 +478,15 @@ group, the order, the counters and the credits see, the room a slice needs, and
 that a held issue group keeps the outcome it had at its member pick.
 
 A lane reads ``keep_ports`` at its member pick, the same register at which it
-reads ``prune``. A ``CTRL`` write taken at the slice ports at edge W changes
-``keep_ports`` at edge W+1, as it changes ``prune``, so member picks at edge
-W+1 or earlier use the old value and those at edge W+2 or later the new one,
-for both bits in the same write. At ``mre_top`` the rule for ``prune`` above
+reads ``prune``. A copy from a port entry passes that register too and is
+judged there, not at issue. A ``CTRL`` write taken at the slice ports at edge
+W changes ``keep_ports`` at edge W+1, as it changes ``prune``, so member picks
+at edge W+1 or earlier use the old value and those at edge W+2 or later the new
+one, for both bits in the same write. At ``mre_top`` the rule for ``prune`` above
 holds for ``keep_ports`` too, and a single write that changes both (``CTRL``
-from 0x5 to 0xD, say) never lets a member pick see one bit new and the other
-old.
+from 0x1 to 0xD, or from 0x5 to 0x9) never lets a member pick see one bit new
+and the other old. From 0x1 to 0xD, for example, no pick drops a port-entry
+copy.
 
 Example: slice 2 with ``prune`` and ``keep_ports`` at 1 walks a group whose
 first entry is a port entry for card port 0x21 and whose second is a LAG entry
