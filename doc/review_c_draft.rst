@@ -175,3 +175,9 @@ specification. All examples use slice 2 and card port 0x21 (slice 2, port 1).
        built on revision B for the pending approval, and that with
        ``keep_ports`` at 1 it prunes chosen LAG members only.
      - None (scope question).
+
+After the cases were written, revision C's RTL patch was read to check the
+wording fixes proposed for the interface. ``CTRL`` is one register, so both
+bits change at the same edge (R-C1), and a port entry passes the lane's stages
+unchanged and is judged at the same pick register as a LAG entry (R-C6). No
+revision C testbench case exists yet for any row above.
