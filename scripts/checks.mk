@@ -49,15 +49,16 @@ endef
 
 .PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad \
 	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad \
-	check-ir-split check-ir-split-bad
+	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad
 
 # In CI, the floorplan and scan targets of both levels on their placed layouts
 ci-checks:
 	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=slice SLICE_STAGE=3_place TOP_STAGE=3_place
 	$(MAKE) -s -f scripts/checks.mk check-floorplan LEVEL=top SLICE_STAGE=3_place TOP_STAGE=3_place
 
-checks: check-floorplan check-scan check-reset check-slvt check-timing check-clock-slew check-ir-split
-checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad check-timing-bad check-clock-slew-bad check-ir-split-bad
+checks: check-floorplan check-scan check-reset check-slvt check-timing check-clock-slew check-ir-split check-clock-gating
+checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad check-timing-bad check-clock-slew-bad check-ir-split-bad \
+	check-clock-gating-bad
 
 # Floorplan and scan targets
 floorplan_args = --level $(LEVEL) --settings $(2) --platform $(PLATFORM_DIR) --def $(1) \
@@ -204,3 +205,25 @@ check-ir-split:
 
 check-ir-split-bad:
 	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_ir_split.py --slice $(CASES)/ir_split_slice_over.json --top $(CASES)/ir_split_top_ok.json)
+
+# Clock gating, traced from the clock ports of the routed layout
+# At the top the slice's layout gives the whole block's share, which the limit
+# then applies to.
+MIN_GATED_PERCENT ?= 0
+clock_gating_run = $(PYTHON) $(CHECK_SCRIPTS)/check_clock_gating.py --level $(LEVEL) --def $(1) \
+	$(if $(filter top,$(LEVEL)),--slice $(SLICE_DEF)) --min-gated-percent $(MIN_GATED_PERCENT) --report $(2)
+
+check-clock-gating:
+	@mkdir -p $(CHECKS_OUT)
+	$(call clock_gating_run,$(LEVEL_DEF),$(CHECKS_OUT)/clock_gating_$(LEVEL).rpt)
+
+# The case unclocks one flop, and the failure must say so, because a real layout
+# could fail on its share as well.
+check-clock-gating-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	sed -f $(CASES)/clock_gating_unclocked.sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def
+	$(call must_fail,$(call clock_gating_run,$(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def,$(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt) > /dev/null)
+	grep '^FAIL\|CLK on' $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt
+	@grep -q '^FAIL clock gating: no clock port reaches 1 of the' $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt \
+		|| { echo "the check did not fail on the unclocked flop"; exit 1; }
+	rm -f $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def
