@@ -31,6 +31,7 @@ include flow/slice.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/grade.mk
+-include flow/spare.mk
 -include flow/metal.mk
 
 -include scripts/checks.mk

@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/slice.mk",
+    "config": "flow/metal.mk",
     "sdc": [
       "constraints/mre_slice_flow.sdc"
     ]

@@ -71,7 +71,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/slice.mk",
+    "config": "flow/spare.mk",
     "sdc": [
       "constraints/mre_slice_flow.sdc"
     ]

@@ -84,7 +84,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top.mk",
+    "config": "flow/metal.mk",
     "sdc": [
       "constraints/mre_top_flow.sdc"
     ]

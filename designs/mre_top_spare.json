@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top.mk",
+    "config": "flow/spare.mk",
     "sdc": [
       "constraints/mre_top_flow.sdc"
     ]

@@ -11,6 +11,9 @@ TOP_PLACE_SCRIPTS := $(addprefix flow/top/,place.tcl report.tcl settings.tcl) \
 
 # Pins copied from another layout's DEF instead of placed, for a grade that keeps them
 TOP_PINS_DEF ?=
+# 1 switches the spare stage on, for the spare base
+TOP_SPARES ?=
+TOP_SPARE_SCRIPTS := $(if $(TOP_SPARES),flow/common/spares.tcl flow/top/spares.tcl)
 
 # Views of the slice, written by the slice flow one corner at a time
 TOP_SLICE_VIEWS ?= build/slice/views
@@ -25,7 +28,7 @@ TOP_THREADS ?= 8
 
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=mre_top \
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
-	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) \
+	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
 
@@ -45,7 +48,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 	$(call content_stamp,$(TOP_OUT)/1_synth.v $(TOP_OUT)/1_synth.fixed_flops $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_PINS_DEF) $(if $(TOP_PINS_DEF),flow/common/pins_from.tcl),$(TOP_THREADS) $(MRE_PERIOD))
 
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)

@@ -354,6 +354,116 @@ def check_chains(layout, macros, level, rtl_dir):
     loose = [c.name for c in layout.components.values() if c.master.startswith("SDF") and c.name not in chained]
     if loose:
         fail(f"{len(loose)} scan flops are in no chain, first {loose[0]}")
+    return netlist, chained
+
+
+# Spare groups
+SPARE_ROLES = {"flop": "SDFHx1_ASAP7_75t_R", "nand0": "NAND2x1_ASAP7_75t_R", "nand1": "NAND2x1_ASAP7_75t_R",
+               "nor0": "NOR2x1_ASAP7_75t_R", "nor1": "NOR2x1_ASAP7_75t_R", "inv0": "INVx1_ASAP7_75t_R",
+               "inv1": "INVx1_ASAP7_75t_R", "ao22": "AO22x1_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R",
+               "tie": "TIELOx1_ASAP7_75t_R"}
+SPARE_REACH = 20.0
+STRIP_GAP = 60.0
+
+
+def centre(component, macros):
+    x0, y0, x1, y1 = footprint(component, macros)
+    return (0.5 * (x0 + x1), 0.5 * (y0 + y1))
+
+
+def nearest_group(point, groups):
+    return min(math.hypot(point[0] - g[0], point[1] - g[1]) for g in groups.values())
+
+
+def check_spares(layout, macros, level, netlist, chained, expected, max_used):
+    roles = "|".join(SPARE_ROLES)
+    members = {}
+    for component in layout.components.values():
+        match = re.fullmatch(rf"(spare_\w+?)_({roles})", component.name)
+        if match:
+            members.setdefault(match.group(1), {})[match.group(2)] = component
+    if len(members) != expected:
+        fail(f"{len(members)} spare groups, expected {expected}")
+
+    centres = {}
+    used = []
+    for name, cells in sorted(members.items()):
+        missing = sorted(set(SPARE_ROLES) - set(cells))
+        if missing:
+            fail(f"spare group {name} lacks {', '.join(missing)}")
+            continue
+        for role, component in cells.items():
+            if component.master != SPARE_ROLES[role]:
+                fail(f"spare {component.name} is {component.master}, expected {SPARE_ROLES[role]}")
+        points = [centre(c, macros) for c in cells.values()]
+        centres[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        # Inputs tied and outputs open, unless a change has used the cell
+        tie_net = netlist.net_of.get((cells["tie"].name, "L"))
+        for role, component in cells.items():
+            if role == "tie":
+                continue
+            pins = macros[component.master].pins
+            if role == "flop":
+                inputs = ["D"]
+                outputs = []
+            else:
+                inputs = [p for p, d in pins.items() if d == "INPUT"]
+                outputs = [p for p, d in pins.items() if d == "OUTPUT"]
+            tied = tie_net is not None and all(netlist.net_of.get((component.name, p)) == tie_net for p in inputs)
+            open_output = all(len(layout.nets.get(netlist.net_of.get((component.name, p)), [])) <= 1 for p in outputs)
+            if not (tied and open_output):
+                used.append(component.name)
+
+        # Flops on the core clock and in a chain
+        flop = cells["flop"].name
+        root = netlist.clock_root(flop)
+        if root != "clk":
+            fail(f"spare flop {flop} is clocked from {root}, expected clk")
+        if flop not in chained:
+            fail(f"spare flop {flop} is in no chain")
+
+    if len(used) > max_used:
+        fail(f"{len(used)} spare cells have an input not on their tie cell or a loaded output, "
+             f"at most {max_used} may, first {used[0]}")
+    print(f"spares: {len(members)} groups, {sum(len(c) for c in members.values())} cells, {len(used)} in use")
+    if not centres:
+        return
+
+    # Reach of the groups
+    if level == "slice":
+        pattern = re.compile(r"u_regs\.(enable|discard|prune|keep_ports)\b|g_lane\[\d\]\.u_lane\.(s3_valid|s3_lag|s3_fire|s3_entry_own|copy_emit)\b")
+        targets = [c for c in layout.components.values() if pattern.match(c.name) and c.master.startswith("SDF")]
+        if not targets:
+            fail("no CTRL or member-pick flop found for the spare reach")
+        far = [(c.name, nearest_group(centre(c, macros), centres)) for c in targets]
+        worst = max(far, key=lambda item: item[1]) if far else None
+        if worst:
+            print(f"spares: {len(far)} CTRL and member-pick flops, farthest {worst[0]} at {worst[1]:.1f} um from a group")
+        for name, distance in far:
+            if distance > SPARE_REACH:
+                fail(f"{name} is {distance:.1f} um from the nearest spare group, over {SPARE_REACH:.0f} um")
+    else:
+        for label, pattern in (("register port", r"u_reg_port\."), ("west spine", r"g_half\[0\]\.u_spine\."),
+                               ("east spine", r"g_half\[1\]\.u_spine\.")):
+            points = [centre(c, macros) for c in layout.components.values()
+                      if re.match(pattern, c.name) and c.master.startswith("SDF")]
+            if not points:
+                fail(f"no {label} flop found for the spare reach")
+                continue
+            middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            distance = nearest_group(middle, centres)
+            print(f"spares: {label} flops' centre {distance:.1f} um from a group")
+            if distance > SPARE_REACH:
+                fail(f"the {label} flops' centre is {distance:.1f} um from the nearest spare group")
+        strip_bottom = max(footprint(c, macros)[3] for c in layout.components.values()
+                           if macros[c.master].kind.startswith("BLOCK"))
+        xs = sorted(x for x, y in centres.values() if y > strip_bottom)
+        edges = [xs[0] - layout.die[0]] + [b - a for a, b in zip(xs, xs[1:])] + [layout.die[2] - xs[-1]] if xs else []
+        gap = max([2 * edges[0], 2 * edges[-1]] + edges[1:-1]) if edges else float("inf")
+        print(f"spares: {len(xs)} groups in the north strip, largest gap {gap:.1f} um (edges counted twice)")
+        if gap > STRIP_GAP:
+            fail(f"spare groups in the north strip leave a gap of {gap:.1f} um, over {STRIP_GAP:.0f} um")
 
 
 # Routing layers
@@ -418,6 +528,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--spare-groups", type=int, help="spare groups the layout must hold")
+    parser.add_argument("--spare-max-used", type=int, default=0, help="spare cells that a change may have used")
     args = parser.parse_args()
 
     try:
@@ -438,7 +550,9 @@ def main():
             check_top_pins(layout, macros, settings)
             check_top_orientation(layout, macros)
             check_reservation(layout, settings)
-        check_chains(layout, macros, args.level, args.rtl)
+        netlist, chained = check_chains(layout, macros, args.level, args.rtl)
+        if args.spare_groups is not None:
+            check_spares(layout, macros, args.level, netlist, chained, args.spare_groups, args.spare_max_used)
         check_layers(layout, settings, args.level)
     except (LayoutError, KeyError, ValueError) as error:
         fail(f"cannot check: {error!r}")

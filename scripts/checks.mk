@@ -47,7 +47,7 @@ define must_fail
 	@if $(1); then echo "the check passed a damaged input"; exit 1; else echo "the check failed on its damaged input, as it should"; fi
 endef
 
-.PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset check-reset-bad \
+.PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-spares-bad check-scan check-scan-bad check-reset check-reset-bad \
 	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad \
 	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad
 
@@ -61,11 +61,32 @@ checks-bad: check-floorplan-bad check-scan-bad check-reset-bad check-slvt-bad ch
 	check-clock-gating-bad
 
 # Floorplan and scan targets
+# Spare groups that a layout must hold (the spare base and its changes), and
+# how many spare cells a change may have used
+SPARE_GROUPS_SLICE ?=
+SPARE_GROUPS_TOP ?=
+SPARE_MAX_USED ?= 0
+SPARE_GROUPS = $(if $(filter top,$(LEVEL)),$(SPARE_GROUPS_TOP),$(SPARE_GROUPS_SLICE))
+
 floorplan_args = --level $(LEVEL) --settings $(2) --platform $(PLATFORM_DIR) --def $(1) \
+	$(if $(SPARE_GROUPS),--spare-groups $(SPARE_GROUPS) --spare-max-used $(SPARE_MAX_USED)) \
 	$(if $(filter top,$(LEVEL)),--lef $(SLICE_VIEW_LEF))
 
 check-floorplan:
 	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py $(call floorplan_args,$(LEVEL_DEF),flow/$(LEVEL)/settings.tcl)
+
+# A layout with one spare group taken out must fail the spare targets
+check-spares-bad:
+	@test -n "$(SPARE_GROUPS)" || { echo "check-spares-bad needs SPARE_GROUPS_SLICE or SPARE_GROUPS_TOP"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/bad/spares_$(LEVEL)
+	sed -f $(CASES)/spares_removed.sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/spares_$(LEVEL)/layout.def
+	@if PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py \
+		$(call floorplan_args,$(CHECKS_OUT)/bad/spares_$(LEVEL)/layout.def,flow/$(LEVEL)/settings.tcl) \
+		> $(CHECKS_OUT)/bad/spares_$(LEVEL)/check.log; then \
+		cat $(CHECKS_OUT)/bad/spares_$(LEVEL)/check.log; echo "the check passed a layout with a spare group removed"; exit 1; \
+	fi
+	grep 'FAIL.*spare group' $(CHECKS_OUT)/bad/spares_$(LEVEL)/check.log
+	@echo "the check failed on a layout with a spare group removed, as it should"
 
 check-floorplan-bad:
 	@mkdir -p $(CHECKS_OUT)/bad/floorplan_$(LEVEL)

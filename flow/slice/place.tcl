@@ -16,6 +16,12 @@ set_dont_use $repair_dont_use
 # First placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Spare groups, in the spare base only
+if {[info exists ::env(SPARES)] && $::env(SPARES) == 1} {
+  source $flow_dir/common/spares.tcl
+  source $flow_dir/slice/spares.tcl
+}
+
 # Scan chains
 # Chain 0 takes the west half of the flops and chain 1 the east half, each
 # down its outer side and back up towards the north pins.

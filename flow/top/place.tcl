@@ -18,6 +18,12 @@ set_dont_use $repair_dont_use
 # First placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Spare groups, in the spare base only
+if {[info exists ::env(SPARES)] && $::env(SPARES) == 1} {
+  source $flow_dir/common/spares.tcl
+  source $flow_dir/top/spares.tcl
+}
+
 # Scan chains
 # Chain 0 holds the clk flops and chain 1 the reg_clk flops, so that no chain
 # mixes clocks. Both start and end on the west edge: each runs east along the

@@ -1,0 +1,55 @@
+# The spare base: revision B's RTL laid out again at 1.0 GHz with spare groups
+# at both levels, in revision A's outline and with its pins
+
+SPARE_OUT := build/spare
+SPARE_SLICE_OUT := $(SPARE_OUT)/slice
+SPARE_TOP_OUT := $(SPARE_OUT)/top
+SPARE_VARS := MRE_PERIOD=1000 SLICE_OUT=$(SPARE_SLICE_OUT) TOP_OUT=$(SPARE_TOP_OUT) \
+	"SLICE_RTL=$(ECO_SLICE_RTL)" SLICE_SPARES=1 TOP_SPARES=1 \
+	TOP_SLICE_VIEWS=$(SPARE_SLICE_OUT)/views TOP_SLICE_GDS=$(SPARE_SLICE_OUT)/6_final.gds \
+	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
+# Groups that the spare stage places at each level
+SPARE_GROUPS := SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=19
+SPARE_CHECKS = $(SPARE_VARS) $(SPARE_GROUPS) CHECKS_OUT=build/checks/spare RESET_RTL=$(ECO_OUT)/rtl \
+	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_spare/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_spare/report.json
+
+.PHONY: place-slice-spare gds-slice-spare views-slice-spare place-top-spare gds-top-spare signoff-slice-spare \
+	signoff-top-spare checks-spare clean-spare
+
+place-slice-spare: eco-sources
+	$(MAKE) $(SPARE_VARS) place-slice
+
+gds-slice-spare: eco-sources $(SLICE_OUT)/6_final.def
+	$(MAKE) $(SPARE_VARS) gds-slice final-slice
+
+views-slice-spare: gds-slice-spare
+	$(MAKE) $(SPARE_VARS) views-slice
+
+place-top-spare: views-slice-spare top-layout
+	$(MAKE) $(SPARE_VARS) place-top
+
+gds-top-spare: views-slice-spare top-layout
+	$(MAKE) $(SPARE_VARS) gds-top final-top pictures-top
+
+signoff-slice-spare: gds-slice-spare
+	$(call signoff_run,mre_slice_spare,mre_slice_spare)
+
+signoff-top-spare: signoff-slice-spare gds-top-spare
+	$(call signoff_run,mre_top_spare,mre_top_spare)
+
+checks-spare: signoff-top-spare
+	@rm -f $(SIGNOFF_OUT)/checks_slice_spare.failed $(SIGNOFF_OUT)/checks_top_spare.failed
+	$(MAKE) -f scripts/checks.mk check-spares-bad LEVEL=slice $(SPARE_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_spare.failed
+	$(MAKE) -f scripts/checks.mk check-spares-bad LEVEL=top $(SPARE_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_spare.failed
+	$(MAKE) -k checks LEVEL=slice $(SPARE_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_spare.failed
+	$(MAKE) -k checks LEVEL=top $(SPARE_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_spare.failed
+
+CLEAN_TARGETS += clean-spare
+clean-spare:
+	rm -rf $(SPARE_OUT)
+
+# In CI: the spare base's locked limits and its design
+.PHONY: ci-spare
+ci-spare:
+	$(SIGNOFF) run signoff/mre_slice_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_slice_spare
+	$(SIGNOFF) run signoff/mre_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_spare
