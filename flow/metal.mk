@@ -26,6 +26,92 @@ $(METAL_OUT)/stamps/sources: $(ECO_OUT)/stamps/sources FORCE
 		touch $(METAL_OUT)/sources.done; \
 	fi
 
+# Synthesis of revision C's slice, for equivalence with the changed layout
+.PHONY: synth-metal-slice metal-slice views-metal-slice gds-metal-top
+synth-metal-slice: $(METAL_SLICE_OUT)/1_synth.v
+
+$(METAL_SLICE_OUT)/stamps/synth: $(METAL_OUT)/stamps/sources FORCE
+	@mkdir -p $(METAL_SLICE_OUT)
+	$(call content_stamp,$(METAL_SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SYNTH_INPUTS),$(THREADS))
+
+$(METAL_SLICE_OUT)/1_synth.v: $(METAL_SLICE_OUT)/stamps/synth
+	@mkdir -p $(METAL_SLICE_OUT)/logs
+	rm -rf $(METAL_SLICE_OUT)/1_synth.stages
+	PLATFORM_DIR=$(PLATFORM_DIR) $(call synth,mre_slice,$(METAL_SLICE_OUT),$(SLICE_SDC),$(METAL_SLICE_RTL),rst,) \
+		2>&1 | tee $(METAL_SLICE_OUT)/logs/1_synth.log
+	touch $@
+
+# The metal-only change on the spare base's routed slice
+METAL_SLICE_START := $(SPARE_SLICE_OUT)/6_final.def
+METAL_SLICE_SCRIPTS := $(addprefix flow/metal/,slice_metal.tcl splice.py slice_final.tcl) flow/eco/eco_edit.tcl \
+	$(addprefix flow/common/,read_libraries.tcl checks.tcl timing_report.tcl)
+metal_slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(METAL_SLICE_OUT)) START_DEF=$(abspath $(METAL_SLICE_START)) \
+	SDC_FILE=$(abspath $(SLICE_SDC)) THREADS=$(THREADS)
+
+metal-slice: $(METAL_SLICE_OUT)/6_final.gds
+
+$(METAL_SLICE_OUT)/stamps/metal: gds-slice-spare FORCE
+	$(call content_stamp,$(METAL_SLICE_START) $(METAL_SLICE_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED),$(THREADS))
+
+$(METAL_SLICE_OUT)/6_final.odb: $(METAL_SLICE_OUT)/stamps/metal
+	@mkdir -p $(METAL_SLICE_OUT)/logs
+	$(metal_slice_env) $(call pnr,flow/metal/slice_metal.tcl) 2>&1 | tee $(METAL_SLICE_OUT)/logs/6_metal.log
+	$(PYTHON_EXE) flow/metal/splice.py $(METAL_SLICE_START) $(METAL_SLICE_OUT)/6_metal_routed.def \
+		$(METAL_SLICE_OUT)/6_metal_nets.txt $(METAL_SLICE_OUT)/6_final.def | tee $(METAL_SLICE_OUT)/logs/6_splice.log
+	$(metal_slice_env) $(call pnr,flow/metal/slice_final.tcl) 2>&1 | tee $(METAL_SLICE_OUT)/logs/6_final.log
+	# The change keeps the spare base's outline, so the floorplan check reads its report.
+	cp $(SPARE_SLICE_OUT)/outline.rpt $(METAL_SLICE_OUT)/outline.rpt
+
+$(METAL_SLICE_OUT)/6_final.def: $(METAL_SLICE_OUT)/6_final.odb
+	@test -f $@
+
+$(METAL_SLICE_OUT)/6_final.gds: $(METAL_SLICE_OUT)/6_final.def flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py mre_slice $< $@ $(PLATFORM_DIR) $(SLICE_LEFS) -- $(SLICE_GDS_LIBRARIES) \
+		2>&1 | tee $(METAL_SLICE_OUT)/logs/6_gds.log
+
+# Views of revision C's slice for the top, one session for each corner
+METAL_SLICE_VIEWS := $(METAL_SLICE_OUT)/views
+metal_views_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(METAL_SLICE_OUT)) SDC_FILE=$(abspath $(SLICE_SDC)) \
+	MRE_VIEWS=1 VIEWS_DIR=$(abspath $(METAL_SLICE_VIEWS)) VIEW_SOURCE=6_final THREADS=2
+
+views-metal-slice: $(addprefix $(METAL_SLICE_VIEWS)/mre_slice_,ss.lib tt.lib ff.lib)
+
+$(METAL_SLICE_VIEWS)/mre_slice_ss.lib: $(METAL_SLICE_VIEWS)/mre_slice.lef
+	@test -f $@
+
+$(METAL_SLICE_VIEWS)/mre_slice.lef: $(METAL_SLICE_OUT)/6_final.odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(METAL_SLICE_VIEWS) $(METAL_SLICE_OUT)/logs
+	$(metal_views_env) VIEW_CORNER=SS $(call pnr,flow/slice/views.tcl) > $(METAL_SLICE_OUT)/logs/views_ss.log 2>&1
+
+$(METAL_SLICE_VIEWS)/mre_slice_tt.lib $(METAL_SLICE_VIEWS)/mre_slice_ff.lib: $(METAL_SLICE_VIEWS)/mre_slice_%.lib: $(METAL_SLICE_OUT)/6_final.odb $(SLICE_VIEW_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	@mkdir -p $(METAL_SLICE_VIEWS) $(METAL_SLICE_OUT)/logs
+	$(metal_views_env) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call pnr,flow/slice/views.tcl) > $(METAL_SLICE_OUT)/logs/views_$*.log 2>&1
+
+# Revision C's top: a copy of the spare base's routed top, with revision C's slice merged in
+METAL_TOP_DEF := $(SPARE_TOP_OUT)/6_final.def
+
+gds-metal-top: $(METAL_TOP_OUT)/6_final.gds
+
+$(METAL_TOP_OUT)/stamps/def: gds-top-spare FORCE
+	$(call content_stamp,$(METAL_TOP_DEF),$(METAL_TOP_DEF))
+
+$(METAL_TOP_OUT)/6_final.def: $(METAL_TOP_OUT)/stamps/def
+	cp $(METAL_TOP_DEF) $@
+
+$(METAL_TOP_OUT)/6_final.gds: $(METAL_TOP_OUT)/6_final.def $(METAL_SLICE_OUT)/6_final.gds $(METAL_SLICE_VIEWS)/mre_slice.lef flow/top/gds.py
+	@mkdir -p $(METAL_TOP_OUT)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/top/gds.py -rd def_file=$< -rd out=$@ \
+		-rd slice_lef=$(METAL_SLICE_VIEWS)/mre_slice.lef -rd slice_gds=$(METAL_SLICE_OUT)/6_final.gds 2>&1 | tee $(METAL_TOP_OUT)/logs/6_gds.log
+
+# Sign-off of both levels, each after the layout it rests on
+.PHONY: signoff-slice-metal signoff-top-metal checks-metal
+signoff-slice-metal: synth-metal-slice metal-slice views-metal-slice
+	$(call signoff_run,mre_slice_metal,mre_slice_metal)
+
+signoff-top-metal: signoff-slice-metal signoff-top-spare
+	$(MAKE) gds-metal-top
+	$(call signoff_run,mre_top_metal,mre_top_metal)
+
 CLEAN_TARGETS += clean-metal
 clean-metal:
 	rm -rf $(METAL_OUT)

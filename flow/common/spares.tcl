@@ -136,7 +136,7 @@ proc add_spare_group {name x y clock_net} {
   }
   lassign $place run_x run_y orient
 
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_low]
   set cell_x [expr {$run_x + $spare_gap_sites * $site_width}]
   set cells {}
   foreach {role master_name} $spare_masters {
