@@ -173,6 +173,10 @@ define handoff_manifest
 			eco/*.tcl) view="ECO script on revision A's routed slice" ;; \
 			eco/rtl.patch) view="RTL change of revision B" ;; \
 			eco/tb.patch) view="testbench change of revision B" ;; \
+			metal/*.tcl|metal/*.py) view="metal-only change of revision C on the spare base's routed slice" ;; \
+			metal/rtl.patch) view="RTL change of revision C, on revision B's RTL" ;; \
+			metal/tb.patch) view="model and testbench change of revision C, on revision B's" ;; \
+			metal/layers.txt) view="layers that revision C changes, and those it keeps" ;; \
 			*) echo "no view for $$file" >&2; exit 1 ;; \
 		esac; \
 		echo "$$(sha256sum $$file | cut -d' ' -f1)  $$file  $$view"; \

@@ -57,7 +57,8 @@ $(METAL_SLICE_OUT)/6_final.odb: $(METAL_SLICE_OUT)/stamps/metal
 	@mkdir -p $(METAL_SLICE_OUT)/logs
 	$(metal_slice_env) $(call pnr,flow/metal/slice_metal.tcl) 2>&1 | tee $(METAL_SLICE_OUT)/logs/6_metal.log
 	$(PYTHON_EXE) flow/metal/splice.py $(METAL_SLICE_START) $(METAL_SLICE_OUT)/6_metal_routed.def \
-		$(METAL_SLICE_OUT)/6_metal_nets.txt $(METAL_SLICE_OUT)/6_final.def | tee $(METAL_SLICE_OUT)/logs/6_splice.log
+		$(METAL_SLICE_OUT)/6_metal_nets.txt $(METAL_SLICE_OUT)/6_final.def $(METAL_SLICE_OUT)/6_metal_layers.txt \
+		| tee $(METAL_SLICE_OUT)/logs/6_splice.log
 	$(metal_slice_env) $(call pnr,flow/metal/slice_final.tcl) 2>&1 | tee $(METAL_SLICE_OUT)/logs/6_final.log
 	# The change keeps the spare base's outline, so the floorplan check reads its report.
 	cp $(SPARE_SLICE_OUT)/outline.rpt $(METAL_SLICE_OUT)/outline.rpt
@@ -111,6 +112,104 @@ signoff-slice-metal: synth-metal-slice metal-slice views-metal-slice
 signoff-top-metal: signoff-slice-metal signoff-top-spare
 	$(MAKE) gds-metal-top
 	$(call signoff_run,mre_top_metal,mre_top_metal)
+
+# Revision C's own checks, as revision B's, on its slice and the spare base's top
+METAL_CHECKS := CHECKS_OUT=build/checks/metal SLICE_OUT=$(METAL_SLICE_OUT) TOP_OUT=$(SPARE_TOP_OUT) \
+	SLICE_SPEF=$(METAL_SLICE_OUT)/views/mre_slice.spef SLICE_VIEW_LEF=$(METAL_SLICE_OUT)/views/mre_slice.lef \
+	TOP_SLICE_LEF=$(METAL_SLICE_OUT)/views/mre_slice.lef RESET_RTL=$(METAL_OUT)/rtl $(SPARE_GROUPS) SPARE_MAX_USED=20 \
+	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_metal/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_metal/report.json
+
+.PHONY: metal-top-same metal-top-same-bad
+checks-metal: signoff-top-metal
+	@rm -f $(SIGNOFF_OUT)/checks_slice_metal.failed $(SIGNOFF_OUT)/checks_top_metal.failed $(SIGNOFF_OUT)/metal_top_same.failed
+	$(MAKE) metal-top-same metal-top-same-bad || touch $(SIGNOFF_OUT)/metal_top_same.failed
+	$(MAKE) -k checks LEVEL=slice $(METAL_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_metal.failed
+	$(MAKE) -k checks LEVEL=top $(METAL_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_metal.failed
+
+# Revision C's top keeps the spare base's layout part by part, as revision B's keeps revision A's
+metal-top-same: $(METAL_TOP_OUT)/6_final.def
+	$(PYTHON_EXE) scripts/check_same_layout.py $(METAL_TOP_DEF) $< | tee $(METAL_TOP_OUT)/6_same_layout.rpt
+
+metal-top-same-bad: $(METAL_TOP_OUT)/6_final.def tests/cases/top_eco_moved.sed
+	@mkdir -p $(METAL_OUT)/bad
+	sed -f tests/cases/top_eco_moved.sed $< > $(METAL_OUT)/bad/top_6_final.def
+	@if $(PYTHON_EXE) scripts/check_same_layout.py $(METAL_TOP_DEF) $(METAL_OUT)/bad/top_6_final.def > $(METAL_OUT)/bad/top_same.log; then \
+		cat $(METAL_OUT)/bad/top_same.log; echo "the comparison passed a damaged input"; exit 1; \
+	fi
+	@grep -q '^FAIL cells and their places differ' $(METAL_OUT)/bad/top_same.log \
+		|| { echo "the comparison did not name the moved cell's part"; exit 1; }
+	@echo "the comparison failed on its damaged input, as it should"
+
+# In CI: the lock and design checks of revision C, and its bench on its RTL
+.PHONY: ci-metal
+ci-metal: metal-sources
+	$(SIGNOFF) run signoff/mre_slice_metal.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_metal
+	$(SIGNOFF) run signoff/mre_top_metal.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_metal
+
+# Hand-off of revision C: its slice in the spare base's top, with the
+# metal-only scripts, the patches and the layers that change
+HANDOFF_C := $(HANDOFF_OUT)/rev_c
+HANDOFF_C_METAL := $(addprefix flow/metal/,slice_metal.tcl splice.py slice_final.tcl) flow/eco/eco_edit.tcl \
+	$(wildcard eco/rev_c/*.patch)
+HANDOFF_C_FILES := $(call handoff_views,$(HANDOFF_C)) $(call handoff_constraints,$(HANDOFF_C)) \
+	$(addprefix $(HANDOFF_C)/metal/,$(notdir $(HANDOFF_C_METAL)) layers.txt)
+
+.PHONY: handoff-metal handoff-rev-c
+handoff: handoff-metal
+handoff-metal: handoff-spare gds-metal-top views-metal-slice
+	$(MAKE) $(SPARE_VARS) HANDOFF_WORK=build/handoff/work_spare handoff-rev-c
+
+handoff-rev-c: $(HANDOFF_C)/MANIFEST
+
+$(HANDOFF_C)/slice/mre_slice.gds: $(METAL_SLICE_OUT)/6_final.gds
+	$(handoff_copy)
+
+$(HANDOFF_C)/slice/mre_slice.v: $(METAL_SLICE_OUT)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(METAL_SLICE_OUT)/6_final.v $@
+
+$(HANDOFF_C)/slice/mre_slice.lef: $(METAL_SLICE_VIEWS)/mre_slice.lef
+	$(handoff_copy)
+
+$(HANDOFF_C)/slice/mre_slice.spef: $(METAL_SLICE_VIEWS)/mre_slice.lef
+	@mkdir -p $(@D)
+	cp $(METAL_SLICE_VIEWS)/mre_slice.spef $@
+
+$(HANDOFF_C)/slice/mre_slice_%.lib: $(METAL_SLICE_VIEWS)/mre_slice_%.lib
+	$(handoff_copy)
+
+$(HANDOFF_C)/top/mre_top.gds: $(METAL_TOP_OUT)/6_final.gds
+	$(handoff_copy)
+
+# The spare base's top abstract serves, since revision C keeps its top
+$(HANDOFF_C)/top/mre_top.lef: $(HANDOFF_OUT)/spare/top/mre_top.lef
+	$(handoff_copy)
+
+$(HANDOFF_C)/top/mre_top_%.lib: $(HANDOFF_TIMING_INPUTS) $(METAL_SLICE_VIEWS)/mre_slice_%.lib
+	$(call handoff_top_timing,$(METAL_SLICE_VIEWS)/mre_slice_$*.lib,rev_c)
+
+$(HANDOFF_C)/constraints/%.sdc: constraints/%.sdc
+	$(handoff_sdc)
+
+$(HANDOFF_C)/metal/%: flow/metal/%
+	$(handoff_copy)
+
+$(HANDOFF_C)/metal/%: flow/eco/%
+	$(handoff_copy)
+
+$(HANDOFF_C)/metal/%: eco/rev_c/%
+	$(handoff_copy)
+
+$(HANDOFF_C)/metal/layers.txt: $(METAL_SLICE_OUT)/6_final.odb
+	$(handoff_copy_layers)
+
+define handoff_copy_layers
+	@mkdir -p $(@D)
+	cp $(METAL_SLICE_OUT)/6_metal_layers.txt $@
+endef
+
+$(HANDOFF_C)/MANIFEST: $(HANDOFF_C_FILES) flow/handoff.mk flow/metal.mk
+	$(call handoff_manifest,$(HANDOFF_C_FILES),revision C (keep_ports by a metal-only change of the spare base's slice))
 
 CLEAN_TARGETS += clean-metal
 clean-metal:

@@ -48,8 +48,17 @@ CLEAN_TARGETS += clean-spare
 clean-spare:
 	rm -rf $(SPARE_OUT)
 
-# In CI: the spare base's locked limits and its design
+# In CI: the spare base's locked limits and its design, and its slice through
+# placement with the spare targets and their damaged input
 .PHONY: ci-spare
-ci-spare:
+ci-spare: place-slice-spare
 	$(SIGNOFF) run signoff/mre_slice_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_slice_spare
 	$(SIGNOFF) run signoff/mre_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_spare
+	$(MAKE) -f scripts/checks.mk check-floorplan check-spares-bad LEVEL=slice $(SPARE_CHECKS) SLICE_STAGE=3_place
+
+# Hand-off of the spare base, in a folder of its own
+.PHONY: handoff-spare
+handoff: handoff-spare
+handoff-spare: gds-top-spare
+	$(MAKE) $(SPARE_VARS) HANDOFF_A=build/handoff/spare HANDOFF_WORK=build/handoff/work_spare \
+		HANDOFF_A_TITLE="spare base (revision B's function with spare cells)" handoff-rev-a

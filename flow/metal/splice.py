@@ -27,15 +27,16 @@ def nets_section(lines, path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: splice.py BASE_DEF ROUTED_DEF NET_LIST OUT_DEF")
-    base_path, routed_path, names_path, out_path = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: splice.py BASE_DEF ROUTED_DEF NET_LIST OUT_DEF LAYERS_REPORT")
+    base_path, routed_path, names_path, out_path, layers_path = sys.argv[1:]
     base = open(base_path).read().splitlines(keepends=True)
     routed = open(routed_path).read().splitlines(keepends=True)
     changed = [line.strip() for line in open(names_path) if line.strip()]
     escaped = {name: re.sub(r"([\[\]])", r"\\\1", name) for name in changed}
 
     start, end, base_entries, order = nets_section(base, base_path)
+    base_original = dict(base_entries)
     _, _, routed_entries, _ = nets_section(routed, routed_path)
     for name in changed:
         key = escaped[name] if escaped[name] in routed_entries else name
@@ -56,11 +57,24 @@ def main():
             base_entries[key] = routed_entries[key]
             order.append(key)
 
+    before = set()
+    after = set()
+    for name in changed:
+        key = escaped[name] if escaped[name] in routed_entries else name
+        for layers, text in ((before, "".join(base_original.get(key, []))), (after, "".join(routed_entries[key]))):
+            layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
+            layers.update("V" + via[3] for via in re.findall(r"\)\s+(VIA\d\d)", text))
     body = [line for name in order for line in base_entries[name]]
     header = re.sub(r"NETS\s+\d+", f"NETS {len(order)}", base[start])
     with open(out_path, "w") as out:
         out.writelines(base[:start] + [header] + body + base[end:])
+    changed_layers = sorted(before | after, key=lambda layer: (int(layer[1:]), layer[0]))
+    with open(layers_path, "w") as out:
+        out.write("# Layers with wiring of the changed nets, before or after the change\n")
+        out.write("changed " + " ".join(changed_layers) + "\n")
+        out.write("kept V4 M5 V5 M6 and every base layer\n")
     print(f"splice: {len(changed)} changed nets into {out_path}, {len(order)} nets in all")
+    print(f"splice: layers of the changed nets: {' '.join(changed_layers)}")
 
 
 if __name__ == "__main__":
