@@ -11,10 +11,11 @@ is seen at the ports and registers is given in Mosbach-MRE interface.
 Revisions
 ---------
 
-The block ships in two revisions. Revision A is the frozen design. Revision B
-adds source-member pruning by an ECO on revision A's routed slice. The top's
-netlist, placement and routing are revision A's in both, and only the slice
-inside changes. The slice keeps its pins and outline, so its LEF abstract is
+The block ships in three revisions. Revision A is the frozen design. Revision B
+adds source-member pruning by an ECO on revision A's routed slice, and revision
+C adds ``keep_ports`` by a metal-only change of the spare base (below). The top's
+netlist, placement and routing are revision A's in revisions A and B, and
+only the slice inside changes. The slice keeps its pins and outline, so its LEF abstract is
 the same in both revisions (equal sha256 in the two hand-off manifests of
 release 1.0, run ``r02``).
 
@@ -37,10 +38,50 @@ a layout that is out of date is rebuilt first. Each folder has a ``MANIFEST``
 with the sha256 of every file and the corner or mode of each view.
 ``make signoff`` builds both revisions and signs off every level.
 
-In revision B the chip must set bit 7 of a descriptor's source field for a
+In revisions B and C the chip must set bit 7 of a descriptor's source field for a
 packet that came from another card, since only a source with bit 7 at 0 can
 match a card port and be pruned (Mosbach-MRE interface, section Source-member
 pruning). The block cannot check this.
+
+Spare base and revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of revisions A and B or the 1.1 GHz grade holds a spare cell, so none of
+them can take a change without new base masks. The spare base is a new layout
+of revision B's function with groups of spare cells at both levels, in revision
+A's outline and with its pins, pin order and reserved M7 bands, so it takes the
+same slot. A chip that is to take later changes in metal alone is built on it.
+Revision C is the first such change: it adds ``CTRL`` bit 3 (``keep_ports``,
+Mosbach-MRE interface, section Keeping port entries) from spare cells of the
+spare base's slice, and changes only M1 to M4 and the vias between them. The
+top of revision C is the spare base's top, unchanged.
+
+A spare group is one scan flop (``SDFHx1_ASAP7_75t_R``), two each of NAND2,
+NOR2 and INV, one AO22 and one buffer (all x1 or x2 in RVT), with a
+``TIELOx1`` that holds every logic input and the flop's D low. The flops are
+clocked by the core clock and sit in the scan chains like every other flop, so
+a change that uses one touches neither the clock tree nor a chain. The slice
+holds 18 groups (two beside ``CTRL``, one beside each lane's member pick and a
+grid over the standard-cell area) and the top 19 (one at the register port, one
+at each spine half register and one about every 50 um along the north strip).
+Each group's cells and place are in ``3_spares.rpt`` of the layout's build
+folder.
+
+================== ======================================= =======================================
+                   Spare base                              Revision C
+================== ======================================= =======================================
+Layout             ``make gds-top-spare``                  ``make metal-slice views-metal-slice
+                                                           gds-metal-top``
+Hand-off folder    ``build/handoff/spare``                 ``build/handoff/rev_c`` (with
+                                                           ``metal/``: the change's scripts,
+                                                           patches and ``layers.txt``)
+Sign-off           ``signoff/mre_slice_spare.toml``,       ``signoff/mre_slice_metal.toml``,
+                   ``signoff/mre_top_spare.toml``          ``signoff/mre_top_metal.toml``
+================== ======================================= =======================================
+
+Revision C's ``CTRL`` read returns bit 3, so software tells the revisions apart
+with the probe of Mosbach-MRE interface (section Other registers and resets).
+The spare base reads 0x4 there, as revision B.
 
 1.1 GHz grade
 ~~~~~~~~~~~~~
@@ -234,3 +275,26 @@ The ECO is the script ``flow/eco/slice_eco.tcl`` with its edit procedures in
 slice. The RTL and testbench changes stand in ``eco/rtl.patch`` and
 ``eco/tb.patch``, which make applies to a copy of the sources. The hand-off
 folder of revision B carries copies of all four in ``eco/``.
+
+Keeping port entries
+--------------------
+
+Revision C adds ``keep_ports``, bit 3 of each slice's ``CTRL``. It is 0 after a
+core reset, and with it at 0 revision C behaves as revision B, so software
+written for revision B runs unchanged as long as it writes bit 3 as 0. With
+``prune`` and ``keep_ports`` at 1, a group that lists the source port as a port
+entry keeps that copy, and a LAG whose chosen member is the source port still
+loses its copy (Mosbach-MRE interface, section Keeping port entries). This is
+the register choice that answers revision B's open case on port entries
+(Mosbach-MRE design review, case R-B2): the customer picks the behaviour by
+software.
+
+The change is the script ``flow/metal/slice_metal.tcl``, run by
+``make metal-slice`` on the spare base's routed slice. It finds the nets of
+``prune``'s write, read and member-pick logic by tracing from named registers,
+wires the nearest unused spare flop, NOR2 and AO22 cells to them, holds every
+other net as special wiring in a session opened from the DEF, routes only the
+changed nets on M2 to M4, and ``flow/metal/splice.py`` puts those nets into the
+spare base's DEF. Every changed net has no wiring on M5 or M6, or the script
+stops. The RTL and testbench changes stand in ``eco/rev_c/rtl.patch`` and
+``eco/rev_c/tb.patch``, on top of revision B's.
