@@ -102,8 +102,12 @@ set setup_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : 0}]
 # The timing ECO on the routed top moves the cells of the paths under this
 # slack to SLVT, in ps. At the 1.1 GHz grade flat timing read the copy of
 # scan_out[17] 7 ps worse than the top's own timing on the slice views (run g6);
-# the 1.0 GHz grade needs no ECO.
-set eco_vt_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : ""}]
+# the 1.0 GHz grade needs no ECO. The spare base's top met its copy-ready
+# inputs by 9.1 ps in its own timing and missed them by 1.7 ps at sign-off
+# (run sp01), behind four hold buffers that left 39 ps of hold, so it takes
+# the ECO as well.
+set spare_base [expr {[info exists ::env(SPARES)] && $::env(SPARES) == 1}]
+set eco_vt_margin [expr {$::env(MRE_PERIOD) < 1000 || $spare_base ? 15 : ""}]
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over
