@@ -547,7 +547,7 @@ limits were locked.
      - The plan rounded the port skew bound (5% of 909 ps) up to 45.5 ps.
      - low
      - The plan states 45.4 ps.
-     - The ``clocks`` check of the grade's top (``g7``: 18.1 ps).
+     - The ``clocks`` check of the grade's top (``g7``: 22.8 ps at its worst corner, FF; 18.1 ps at SS).
    * - G5
      - The released top configuration applies the functional port budgets in
        ``shift`` too, where a share of the period would be a share of 10 ns.

@@ -828,3 +828,73 @@ Useful skew inside the slice and a change of the trees' structure were not
 needed. The SLVT share stays under the ceiling of 32% by the project's own
 check: 8.0% of the slice's cells and 26.1% of the top's (runs ``g4`` and
 ``g7``).
+
+Spare cells and revision C
+--------------------------
+
+The released layouts hold no spare cell, so a change after their base masks
+needs new base masks. The spare base is revision B's RTL laid out again at
+1.0 GHz by the released flow with a spare stage switched on at both levels
+(``flow/spare.mk``, ``SLICE_SPARES=1`` and ``TOP_SPARES=1``). It keeps revision
+A's outline, pins and pin order at both levels by copying the pins from
+revision A's routed DEFs, as the 1.1 GHz grade does, and its sign-off
+configurations hold them with ``[frozen]``. Revisions A and B and the grade are
+built as before: with the spare stage off, the placement scripts run exactly as
+released.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare stage runs after the first global placement and before the chains
+are stitched (``flow/common/spares.tcl``). A group is ten cells in one row:
+
+=============================== ===== ====================================
+Cell                            Count Inputs and output
+=============================== ===== ====================================
+``SDFHx1_ASAP7_75t_R``          1     D tied low, clock on the core clock,
+                                      SI and SE from the chain
+``NAND2x1_ASAP7_75t_R``         2     tied low, output open
+``NOR2x1_ASAP7_75t_R``          2     tied low, output open
+``INVx1_ASAP7_75t_R``           2     tied low, output open
+``AO22x1_ASAP7_75t_R``          1     tied low, output open
+``BUFx2_ASAP7_75t_R``           1     tied low, output open
+``TIELOx1_ASAP7_75t_R``         1     drives the group's inputs
+=============================== ===== ====================================
+
+A group is 3.78 um wide (1.02 um2) and stands at the free run of rows nearest
+its target, FIRM, so that no later step moves it. The logic cells, the tie cell
+and its net are dont_touch; the flop is not, because a dont_touch flop stops
+the tree builder, and no repair step touches a flop that drives only the chain.
+The flop joins the core clock net before the tree is built and is taken into a
+chain like every other flop, so a change that uses it touches neither the tree
+nor a chain, and the floorplan check's rules on unchained flops and unclocked
+register pins hold without an exception.
+
+The slice places two groups at the centre of the ``CTRL`` flops (``enable``,
+``discard``, ``prune``), one at the centre of each lane's member-pick flops
+(``s3_valid``, ``s3_lag``, ``s3_fire``, ``s3_entry_own`` and ``copy_emit``), and
+one at each point of a grid 20 um by 36 um over the core that has a free run
+within 6 um and is 15 um or more from those four: 18 groups, 180 cells,
+18.4 um2 or 0.08% of the slice's core. The top places one group at the centre
+of the register port's flops, one at each spine half register and 16 at even
+steps of about 51 um along the middle of the north strip: 19 groups, 190 cells.
+The floorplan check holds the count, each group's cells, ties and open outputs,
+that every spare flop is clocked from ``clk`` and chained, that every ``CTRL``
+and member-pick flop of the slice is within 20 um of a group, that the top's
+three register groups are within 20 um of their flops' centre, and that no gap
+between groups along the north strip exceeds 60 um.
+
+Revision C by metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C's change maps onto revision B's logic as follows. ``prune``'s next
+state is ``INV(AO221(prune_n & write_n, data_n & write, reset))`` and each
+lane's ``copy_emit`` takes ``AND4(keep, ...)``, where ``keep`` falls when
+``prune`` drops the copy. ``keep_ports`` is a spare flop whose D takes
+``NOR2(AO22(write_n, keep_ports_n, write, data3_n), reset)``; the read of
+``CTRL`` ORs ``read & select & keep_ports`` into ``ctl_rdata[3]`` through a
+NOR2 and an AO22; and each lane ORs ``keep_ports & !s3_lag`` into ``keep``
+through a NOR2 and an AO22. That is nine spare cells: one flop, four NOR2 and
+four AO22. Each is the unused spare of its kind nearest to the register or gate
+it serves, which kept the read of ``ctl_rdata[3]`` 10 um from its flop; the
+CTRL groups themselves, 32 um away, had cost that path 54 ps.
