@@ -341,9 +341,10 @@ part was seen to fail on a bad copy of the RTL in ``make review-b-bad``.
        sentence "a packet never goes back out of the port it came in on" held
        only with ``prune`` at 1 and a source of this card.
      - medium
-     - Open. The released RTL prunes both kinds of entry, the requirements do
-       not settle port entries, and the forwarding behaviour still awaits the
-       customer's approval. The specification now states the rule for both
+     - Answered in revision C by ``keep_ports`` (case R-C12 below); in
+       revision B still open. The released RTL prunes both kinds of entry, the
+       requirements do not settle port entries, and the forwarding behaviour
+       still awaits the customer's approval. The specification now states the rule for both
        kinds and limits the sentence to ``prune`` at 1 with a source of this
        card. Leaving port entries alone would need a change of the released
        RTL.
@@ -554,3 +555,165 @@ limits were locked.
      - low
      - Fixed by G1: the budgets are in nanoseconds in both modes.
      - The ``sdc`` check of the grade's top in ``shift`` (``g7``).
+
+Spare cells and revision C
+--------------------------
+
+The plan's section on spare cells and revision C was reviewed once before the
+work, by reading and arithmetic, and fixed as listed in cases S1 to S5. Revision
+C's specification (Mosbach-MRE interface, sections Keeping port entries and
+Other registers and resets, and the ``CTRL`` row) was then reviewed once more,
+from the requirements and the specification alone, before any revision C test
+existed; its cases are R-C1 to R-C12. The wording fixes were made in the
+specification, and the test ``keep_ports`` was written from it afterwards (parts
+``reset``, ``probe``, ``rule``, ``window``, ``held`` and ``edge``, all run when
+no part is given). ``make keep-ports-check`` runs it and ``prune_hold`` on
+revision C with the group FIFO and pick-edge checks bound into the slice, and
+``make review-c-bad`` runs each part on a damaged copy of revision C's RTL,
+where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares in revision A's flow would lay out revision A, revision B and
+       the grade again, so none would be the released layout.
+     - high
+     - A new base of revision B's function, the spare base, with revision A's
+       outline, pins and pin order held by ``[frozen]``; revision C is made on
+       it. The spare stage is off in the released builds.
+     - Release 1.2's record compares the six released configurations' DEFs
+       with release 1.1's; the spare base's ``frozen`` check at both levels.
+   * - S2
+     - Holding M5 and M6 fails if the change taps a clock leaf or reroutes
+       whole nets on M2 to M6.
+     - high
+     - Spare flops are clocked and chained in the base; the change holds every
+       other net as special wiring, routes only the changed nets on M2 to M4
+       and stops if a changed net has wiring on M5 or M6.
+     - Revision C's slice ``frozen`` check (``base_layers``, ``clock_tree``,
+       ``layers`` V4, M5, V5, M6); ``6_metal_changes.rpt`` lists each changed
+       net and its layers (run record ``m01``).
+   * - S3
+     - Spare flops with tied clocks or outside the chains fail the flow's
+       constraint check and the floorplan check.
+     - medium
+     - The spare flops' clocks join the core clock and the chains take them.
+     - The floorplan check's spare targets (every spare flop clocked from
+       ``clk`` and chained) and the scan shift through all 18 chains of the
+       spare base and of revision C.
+   * - S4
+     - Without ``clock_tree`` in ``keep``, rewiring a flop to another leaf
+       would pass unseen.
+     - medium
+     - ``clock_tree`` is kept with no exception.
+     - Revision C's slice ``frozen`` check.
+   * - S5
+     - The revision probe leaves ``prune`` and ``keep_ports`` set, so a later
+       read-modify-write of ``enable`` prunes in that slice alone.
+     - low
+     - The probe writes the old value back.
+     - ``keep_ports`` part ``probe``: the probe, then a read-modify-write of
+       ``enable``, with no copy pruned.
+   * - R-C1
+     - The example of one write that changes both bits (0x5 to 0xD) changed
+       ``keep_ports`` alone, so a test built from it never saw a mixed pick.
+     - medium
+     - The example is 0x1 to 0xD, with 0x5 to 0x9 named beside it.
+     - ``keep_ports`` part ``edge``: a descriptor each cycle through 0x5,
+       0xD, 0x1, 0xD, 0x5, 0x9 and 0x5; a pick that saw one bit new and the
+       other old shows as a lost or lone copy at the pins, and
+       ``make keep-ports-check`` checks the W+1 and W+2 edges exactly.
+   * - R-C2
+     - The probe on a running slice drops every descriptor walked before the
+       write-back and prunes copies walked before it, though the text said it
+       took no copy.
+     - high
+     - The probe is allowed only on a slice with ``enable`` at 0 and an empty
+       queue with no copy held, and the text says what it does elsewhere.
+     - ``keep_ports`` part ``probe`` in the allowed state, with no copy lost.
+       The hazard on a running slice is documented, not simulated.
+   * - R-C3
+     - A core reset between the probe's write and read gives 0x0, and a
+       register-port reset that abandons the write gives the first value.
+     - medium
+     - Software repeats the probe once on any result but 0x4 or 0xC.
+     - ``keep_ports`` part ``probe``: a core reset between write and read
+       (0x0, then 0xC on the repeat), and a register-port reset in each
+       ``reg_clk`` cycle of the write (only the first cycle's abandons it).
+   * - R-C4
+     - Under backpressure the member-pick edge cannot be worked out from the
+       slice pins, so the W+1 / W+2 rule cannot be checked there.
+     - medium
+     - Open. The rule is exact at the member-pick register, which the bound
+       check reads; the pins give it only for an idle slice.
+     - The bound pick-edge check of ``make keep-ports-check`` (any load); no
+       pin-level test under backpressure.
+   * - R-C5
+     - One write from 0xD to 0x0 lets copies of descriptors walked before it
+       but picked after it leave unpruned after the slice is switched off.
+     - low
+     - Open: the specification does not yet give the order (``enable``
+       first, ``prune`` later).
+     - No test.
+   * - R-C6
+     - "Member pick" was defined for LAG entries only, so port-entry copies
+       could be read as judged at issue.
+     - low
+     - The specification says that port-entry copies pass the member-pick
+       register and are judged there.
+     - ``keep_ports`` parts ``edge`` and ``rule``, and the bound pick-edge
+       check.
+   * - R-C7
+     - The probe did not say to read the old value first, nor whether a
+       window write counts as an overlapping write.
+     - low
+     - The probe reads, writes 0xC, reads and writes back; a window write
+       counts.
+     - ``keep_ports`` part ``probe`` (procedure).
+   * - R-C8
+     - Nothing said unused ``CTRL`` bits are written as 0, so revision B
+       software that writes bit 3 as 1 changes forwarding on revision C.
+     - low
+     - The ``CTRL`` row says other bits are written as 0.
+     - ``keep_ports`` part ``reset`` reads every bit at full width. Revision
+       B's ``prune`` test still writes all ones once to check read-back,
+       which the rule now bars for software, and no test compares 0x7 with
+       0xF.
+   * - R-C9
+     - The sentence that limited revision B's rules to ``keep_ports`` at 0
+       could be read to limit the timing and held-group rules too.
+     - low
+     - Narrowed to the pruning of port entries; the subsection title on
+       changing ``prune`` is unchanged.
+     - ``keep_ports`` part ``held``: six held groups keep their outcome
+       across 0xD to 0x5 and back.
+   * - R-C10
+     - ``keep_ports``' reset value was given in three places.
+     - low
+     - It stands in the ``CTRL`` row only.
+     - Document only.
+   * - R-C11
+     - The integration notes said two revisions and named bit 2 only.
+     - medium
+     - They name three revisions, the spare base and ``keep_ports``.
+     - Document only.
+   * - R-C12
+     - The requirements ask for one enable bit and two revisions; the
+       specification did not say which setting answers the pending approval
+       of port entries.
+     - low
+     - The specification says that ``keep_ports`` at 1 prunes chosen LAG
+       members only, the requirements' reading; which the customer takes is
+       still the customer's choice, as for R-B2.
+     - Document only.
+
+Revision B's open case R-B2 (port entries are pruned too) is answered by
+``keep_ports``: software chooses, and the reset value keeps revision B's
+behaviour.

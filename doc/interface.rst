@@ -462,7 +462,9 @@ Keeping port entries (revision C)
 
 Revision B prunes a copy from a port entry that names the source port as well
 as a chosen LAG member equal to it. Revision C lets software choose with
-``CTRL`` bit 3 (``keep_ports``).
+``CTRL`` bit 3 (``keep_ports``). With it at 1, revision C prunes chosen LAG
+members only, which is the requirements' reading of the chosen port at the
+member pick; with it at 0, it prunes as revision B.
 
 * While ``keep_ports`` is 0, the slice behaves exactly as revision B, whatever
   ``prune`` is.
