@@ -49,12 +49,18 @@ clean-spare:
 	rm -rf $(SPARE_OUT)
 
 # In CI: the spare base's locked limits and its design, and its slice through
-# placement with the spare targets and their damaged input
+# placement with the spare targets and their damaged input. CI has no routed
+# revision A to copy pins from, so this slice places its own, in a folder of
+# its own.
+SPARE_CI_VARS = $(SPARE_VARS) SLICE_PINS_DEF= SLICE_OUT=build/ci_spare/slice
+
 .PHONY: ci-spare
-ci-spare: place-slice-spare
+ci-spare: eco-sources
 	$(SIGNOFF) run signoff/mre_slice_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_slice_spare
 	$(SIGNOFF) run signoff/mre_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_spare
-	$(MAKE) -f scripts/checks.mk check-floorplan check-spares-bad LEVEL=slice $(SPARE_CHECKS) SLICE_STAGE=3_place
+	$(MAKE) $(SPARE_CI_VARS) place-slice
+	$(MAKE) -f scripts/checks.mk check-floorplan check-spares-bad LEVEL=slice $(SPARE_CI_VARS) $(SPARE_GROUPS) \
+		CHECKS_OUT=build/checks/ci_spare SLICE_STAGE=3_place
 
 # Hand-off of the spare base, in a folder of its own
 .PHONY: handoff-spare
