@@ -9,8 +9,8 @@ SPARE_VARS := MRE_PERIOD=1000 SLICE_OUT=$(SPARE_SLICE_OUT) TOP_OUT=$(SPARE_TOP_O
 	TOP_SLICE_VIEWS=$(SPARE_SLICE_OUT)/views TOP_SLICE_GDS=$(SPARE_SLICE_OUT)/6_final.gds \
 	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
 # Groups that the spare stage places at each level
-SPARE_GROUPS := SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=19
-SPARE_CHECKS = $(SPARE_VARS) $(SPARE_GROUPS) CHECKS_OUT=build/checks/spare RESET_RTL=$(ECO_OUT)/rtl \
+SPARE_GROUP_COUNTS := SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=19
+SPARE_CHECKS = $(SPARE_VARS) $(SPARE_GROUP_COUNTS) CHECKS_OUT=build/checks/spare RESET_RTL=$(ECO_OUT)/rtl \
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_spare/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_spare/report.json
 
 .PHONY: place-slice-spare gds-slice-spare views-slice-spare place-top-spare gds-top-spare signoff-slice-spare \
@@ -59,7 +59,7 @@ ci-spare: eco-sources
 	$(SIGNOFF) run signoff/mre_slice_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_slice_spare
 	$(SIGNOFF) run signoff/mre_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_spare
 	$(MAKE) $(SPARE_CI_VARS) place-slice
-	$(MAKE) -f scripts/checks.mk check-floorplan check-spares-bad LEVEL=slice $(SPARE_CI_VARS) $(SPARE_GROUPS) \
+	$(MAKE) -f scripts/checks.mk check-floorplan check-spares-bad LEVEL=slice $(SPARE_CI_VARS) $(SPARE_GROUP_COUNTS) \
 		CHECKS_OUT=build/checks/ci_spare SLICE_STAGE=3_place
 
 # Hand-off of the spare base, in a folder of its own
