@@ -114,7 +114,7 @@ signoff-top-metal: signoff-slice-metal signoff-top-spare
 	$(call signoff_run,mre_top_metal,mre_top_metal)
 
 # Revision C's own checks, as revision B's, on its slice and the spare base's top
-METAL_CHECKS := CHECKS_OUT=build/checks/metal SLICE_OUT=$(METAL_SLICE_OUT) TOP_OUT=$(SPARE_TOP_OUT) \
+METAL_CHECKS = CHECKS_OUT=build/checks/metal SLICE_OUT=$(METAL_SLICE_OUT) TOP_OUT=$(SPARE_TOP_OUT) \
 	SLICE_SPEF=$(METAL_SLICE_OUT)/views/mre_slice.spef SLICE_VIEW_LEF=$(METAL_SLICE_OUT)/views/mre_slice.lef \
 	TOP_SLICE_LEF=$(METAL_SLICE_OUT)/views/mre_slice.lef RESET_RTL=$(METAL_OUT)/rtl $(SPARE_GROUP_COUNTS) SPARE_MAX_USED=20 \
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_metal/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_metal/report.json
