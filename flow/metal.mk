@@ -109,7 +109,7 @@ $(METAL_TOP_OUT)/6_final.gds: $(METAL_TOP_OUT)/6_final.def $(METAL_SLICE_OUT)/6_
 signoff-slice-metal: synth-metal-slice metal-slice views-metal-slice
 	$(call signoff_run,mre_slice_metal,mre_slice_metal)
 
-signoff-top-metal: signoff-slice-metal signoff-top-spare
+signoff-top-metal: signoff-slice-metal gds-top-spare
 	$(MAKE) gds-metal-top
 	$(call signoff_run,mre_top_metal,mre_top_metal)
 

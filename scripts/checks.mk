@@ -239,10 +239,12 @@ check-clock-gating:
 	$(call clock_gating_run,$(LEVEL_DEF),$(CHECKS_OUT)/clock_gating_$(LEVEL).rpt)
 
 # The case unclocks one flop, and the failure must say so, because a real layout
-# could fail on its share as well.
+# could fail on its share as well. A placed layout has no tree yet, so its case
+# takes the flop from a clock gate's output.
 check-clock-gating-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
-	sed -f $(CASES)/clock_gating_unclocked.sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def
+	sed -f $(CASES)/clock_gating_unclocked$(if $(filter %3_place.def,$(LEVEL_DEF)),_placed).sed $(LEVEL_DEF) \
+		> $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def
 	$(call must_fail,$(call clock_gating_run,$(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def,$(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt) > /dev/null)
 	grep '^FAIL\|CLK on' $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt
 	@grep -q '^FAIL clock gating: no clock port reaches 1 of the' $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt \
