@@ -21,6 +21,11 @@ place-slice-spare: eco-sources
 
 gds-slice-spare: eco-sources $(SLICE_OUT)/6_final.def
 	$(MAKE) $(SPARE_VARS) gds-slice final-slice
+	$(MAKE) $(SPARE_SLICE_OUT)/6_final_spares.png
+
+# The routed slice's picture with its spare groups marked
+$(SPARE_SLICE_OUT)/6_final_spares.png: $(SPARE_SLICE_OUT)/6_final.png $(SPARE_SLICE_OUT)/3_spares.rpt flow/slice/mark_spares.py
+	$(PYTHON_EXE) flow/slice/mark_spares.py $(SPARE_SLICE_OUT)/3_spares.rpt $(SPARE_SLICE_OUT)/6_final.def $< $@
 
 views-slice-spare: gds-slice-spare
 	$(MAKE) $(SPARE_VARS) views-slice
