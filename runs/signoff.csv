@@ -51,6 +51,45 @@ mre_slice_eco,setup_slack_ns,0.033005
 mre_slice_eco,synth_cells,11053
 mre_slice_eco,timed_endpoints,15330
 mre_slice_eco,wire_length_um,192878
+mre_slice_metal,bench_intake_per_kcycle,1000
+mre_slice_metal,bench_lag4_intake_per_kcycle,500
+mre_slice_metal,bench_lane_copies_per_kcycle,1000
+mre_slice_metal,bench_latency_cycles,12
+mre_slice_metal,bench_prune_intake_per_kcycle,1000
+mre_slice_metal,bench_prune_latency_cycles,12
+mre_slice_metal,bench_prune_stopped_intake_per_kcycle,1000
+mre_slice_metal,cell_area_um2,2539.79
+mre_slice_metal,core_area_um2,22290.4
+mre_slice_metal,die_area_um2,22290.4
+mre_slice_metal,eco_cells,0
+mre_slice_metal,excepted_endpoints,0
+mre_slice_metal,exceptions,2
+mre_slice_metal,hold_slack_ns,0.017166
+mre_slice_metal,period_ns,1
+mre_slice_metal,power_mw,46.6011
+mre_slice_metal,setup_slack_ns,0.030431
+mre_slice_metal,synth_cells,11321
+mre_slice_metal,timed_endpoints,15368
+mre_slice_metal,wire_length_um,195973
+mre_slice_spare,bench_intake_per_kcycle,1000
+mre_slice_spare,bench_lag4_intake_per_kcycle,500
+mre_slice_spare,bench_lane_copies_per_kcycle,1000
+mre_slice_spare,bench_latency_cycles,12
+mre_slice_spare,bench_prune_intake_per_kcycle,1000
+mre_slice_spare,bench_prune_latency_cycles,12
+mre_slice_spare,bench_prune_stopped_intake_per_kcycle,1000
+mre_slice_spare,cell_area_um2,2539.79
+mre_slice_spare,core_area_um2,22290.4
+mre_slice_spare,die_area_um2,22290.4
+mre_slice_spare,excepted_endpoints,0
+mre_slice_spare,exceptions,2
+mre_slice_spare,hold_slack_ns,0.016063
+mre_slice_spare,period_ns,1
+mre_slice_spare,power_mw,46.6008
+mre_slice_spare,setup_slack_ns,0.030969
+mre_slice_spare,synth_cells,11053
+mre_slice_spare,timed_endpoints,15366
+mre_slice_spare,wire_length_um,195584
 mre_top,bench_intake_per_kcycle,1000
 mre_top,bench_lag4_intake_per_kcycle,500
 mre_top,bench_lane_copies_per_kcycle,1000
@@ -106,3 +145,44 @@ mre_top_eco,setup_slack_ns,0.053771
 mre_top_eco,synth_cells,2458
 mre_top_eco,timed_endpoints,7698
 mre_top_eco,wire_length_um,284270
+mre_top_metal,bench_intake_per_kcycle,1000
+mre_top_metal,bench_lag4_intake_per_kcycle,500
+mre_top_metal,bench_lane_copies_per_kcycle,1000
+mre_top_metal,bench_latency_cycles,12
+mre_top_metal,bench_prune_intake_per_kcycle,1000
+mre_top_metal,bench_prune_latency_cycles,12
+mre_top_metal,bench_prune_stopped_intake_per_kcycle,1000
+mre_top_metal,cell_area_um2,1071.41
+mre_top_metal,core_area_um2,212363
+mre_top_metal,die_area_um2,212804
+mre_top_metal,eco_cells,0
+mre_top_metal,excepted_endpoints,380
+mre_top_metal,exceptions,12
+mre_top_metal,hold_slack_ns,0.009214
+mre_top_metal,max_delays_ns,1
+mre_top_metal,period_ns,1
+mre_top_metal,power_mw,376.038
+mre_top_metal,setup_slack_ns,0.009583
+mre_top_metal,synth_cells,2458
+mre_top_metal,timed_endpoints,7736
+mre_top_metal,wire_length_um,285204
+mre_top_spare,bench_intake_per_kcycle,1000
+mre_top_spare,bench_lag4_intake_per_kcycle,500
+mre_top_spare,bench_lane_copies_per_kcycle,1000
+mre_top_spare,bench_latency_cycles,12
+mre_top_spare,bench_prune_intake_per_kcycle,1000
+mre_top_spare,bench_prune_latency_cycles,12
+mre_top_spare,bench_prune_stopped_intake_per_kcycle,1000
+mre_top_spare,cell_area_um2,1071.41
+mre_top_spare,core_area_um2,212363
+mre_top_spare,die_area_um2,212804
+mre_top_spare,excepted_endpoints,380
+mre_top_spare,exceptions,12
+mre_top_spare,hold_slack_ns,0.009214
+mre_top_spare,max_delays_ns,1
+mre_top_spare,period_ns,1
+mre_top_spare,power_mw,376.035
+mre_top_spare,setup_slack_ns,0.009576
+mre_top_spare,synth_cells,2458
+mre_top_spare,timed_endpoints,7736
+mre_top_spare,wire_length_um,285204
