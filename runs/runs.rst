@@ -79,4 +79,25 @@ r03    2712b9c   release 1.1: both     +12.2     0          +0.2      15 over   
                  six SIGNOFF PASS,
                  make handoff (grade
                  top's figures)
+k01    2712b9c   clock-gating check on n/a       n/a        n/a       n/a        n/a    n/a          ``k01_clock_gating``
+                 r03's layouts
+sp01a  (before   spare slice placed,   n/a       n/a        n/a       n/a        n/a    n/a          ``sp01_spare_base``
+       9393970)  16 groups, reach
+                 check failed
+sp01   4fb60c6   spare slice, whole    +31.0     0          +16.1     0          0      2,540        ``sp01_spare_base``
+                 sign-off (SIGNOFF
+                 PASS, --record)
+sp01t  78c2c9d   spare top, timing     +9.6      0          +9.2      n/a        0      1,071 top    ``sp01_spare_base``
+                 ECO, sign-off (all
+                 but DRC, --record)
+m01a   (before   revision C, CTRL      -54.4     -54.4      +35.6     n/a        0      n/a          ``m01_revision_c``
+       4fb60c6)  groups' cells (flow
+                 timing)
+m01    875d0b6   revision C slice,     +30.4     0          +17.2     n/a        0      2,540        ``m01_revision_c``
+                 metal only, whole
+                 sign-off (SIGNOFF
+                 PASS, --record)
+m01t   875d0b6   revision C top        +9.6      0          +9.2      n/a        0      1,071 top    ``m01_revision_c``
+                 (all but DRC,
+                 --record)
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
