@@ -108,6 +108,11 @@ set setup_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : 0}]
 # the ECO as well.
 set spare_base [expr {[info exists ::env(SPARES)] && $::env(SPARES) == 1}]
 set eco_vt_margin [expr {$::env(MRE_PERIOD) < 1000 || $spare_base ? 15 : ""}]
+# The spare base's copy-ready inputs carry two to five hold buffers, and flat
+# timing read their top share up to 29 ps over the slice's 600 ps budget (run
+# sp01), where the top's own timing on the slice views left 11 to 66 ps; their
+# cells go to SLVT under this margin, in ps.
+set eco_copy_ready_margin [expr {$spare_base ? 80 : ""}]
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over

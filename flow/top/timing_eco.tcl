@@ -60,6 +60,33 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Copy-ready inputs, whose top share flat timing reads against the slice's
+# budget: their cells go to SLVT under a margin of their own
+if {$eco_copy_ready_margin ne ""} {
+  set before [llength $swapped]
+  foreach path [find_timing_paths -path_delay max -corner slow -through [get_ports cpy_ready*] \
+      -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_copy_ready_margin] {
+    foreach point [get_property $path points] {
+      if {![regexp {^(.*)/[^/]+$} [get_full_name [get_property $point pin]] -> name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $name in $swapped} {
+        continue
+      }
+      if {![regexp {^(\w+_ASAP7_75t)_(R|L)$} [[$inst getMaster] getName] -> stem]} {
+        continue
+      }
+      set faster [$db findMaster ${stem}_SL]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        lappend swapped $name
+      }
+    }
+  }
+  puts [format "timing eco: copy-ready inputs, %d cells to SLVT" [expr {[llength $swapped] - $before}]]
+}
+
 set hold_after [worst_slack -min -corner fast]
 puts [format "timing eco: after, setup %.1f ps at SS, hold %.1f ps at FF, %d cells to SLVT" \
   [worst_slack -max -corner slow] $hold_after [llength $swapped]]
