@@ -91,3 +91,30 @@ and the top put 2 to 5 buffers on each copy-ready input where revision A has 1
 or 2. The flat check's port reference, chosen nearest the mean arrival at every
 corner, is a register of ``u_slice_0`` at 573.9 ps at SS against a 532.7 ps
 mean. No fix was tried in this run; the README lists it as open.
+
+Run sp02: the copy-ready inputs
+-------------------------------
+
+The flat miss above comes from the top's part of the copy-ready paths: two to
+five buffers each, which the top's own timing on the slice views passed with 11
+to 66 ps to spare. The top's timing ECO now also moves to SLVT the cells of
+every path through a ``cpy_ready`` input whose slack in the top's own timing is
+under 80 ps (commit ``f16ddaf``; the margin covers the 66 ps of the best such
+path that flat timing failed). A trial build (``top_fix1``) and then the spare
+base's top rebuilt at ``f16ddaf`` moved 40 more cells, with no wire changed:
+
+================================== ========================== ==========================
+Figure (spare base's top)          ``sp01`` (``78c2c9d``)      ``sp02`` (``f16ddaf``)
+================================== ========================== ==========================
+Cells moved to SLVT by the ECO     14                         54
+Top setup / hold, flow's timing    +20.9 / +9.7 ps            +30.1 / +9.7 ps
+Flat setup at SS (own check)       -23.1 ps, 62 endpoints     +21.6 ps
+Flat hold at FF (own check)        +9.5 ps                    +9.5 ps
+Largest top share, copy-ready pins 629.0 ps of 600            585.0 ps of 600
+SLVT share, top / block            12.5% / 4.2%               12.9% / 4.2%
+================================== ========================== ==========================
+
+The own checks of the spare base then pass at both levels on the rebuilt top:
+floorplan with spare targets, scan shift, four-state reset, SLVT, flat timing
+in both modes, clock slew and clock gating. The sign-off of the rebuilt top is
+recorded below.
