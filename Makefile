@@ -74,9 +74,10 @@ ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad review-b-b
 	$(MAKE) -f scripts/checks.mk check-clock-gating check-clock-gating-bad LEVEL=slice
 	$(MAKE) -f scripts/checks.mk check-clock-gating check-clock-gating-bad LEVEL=top
 
-# Both revisions to GDS, the whole sign-off of each level and the project's own checks
-# Revision A is built first, and each top runs after its slice's whole sign-off. The
-# runs of the two revisions can go side by side (make -k -j4 signoff). SIGNOFF_FLAGS
+# Every configuration to GDS, the whole sign-off of each level and the project's own checks
+# Revision A is built first, and each top runs after its slice's whole sign-off.
+# The runs can go side by side, three at a time (make -k -j3 signoff): four sign-off
+# runs of tops with their simulators and timers outgrew a 47 GB machine. SIGNOFF_FLAGS
 # takes --release for a release run.
 SIGNOFF_FLAGS ?=
 REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.def SLICE_NETLIST=build/eco/slice/6_final.v \
