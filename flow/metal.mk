@@ -140,11 +140,12 @@ metal-top-same-bad: $(METAL_TOP_OUT)/6_final.def tests/cases/top_eco_moved.sed
 		|| { echo "the comparison did not name the moved cell's part"; exit 1; }
 	@echo "the comparison failed on its damaged input, as it should"
 
-# In CI: the lock and design checks of revision C, and its bench on its RTL
+# In CI: the lock and design checks of revision C, and its bench on its RTL.
+# Both levels' configurations run the same block-level bench, so it runs once.
 .PHONY: ci-metal
 ci-metal: metal-sources
 	$(SIGNOFF) run signoff/mre_slice_metal.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_metal
-	$(SIGNOFF) run signoff/mre_top_metal.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_metal
+	$(SIGNOFF) run signoff/mre_top_metal.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_metal
 
 # Hand-off of revision C: its slice in the spare base's top, with the
 # metal-only scripts, the patches and the layers that change
