@@ -100,15 +100,20 @@ without a rename; renaming it would have counted as a removed and an added
 cell.
 
 Revision C's top, the spare base's top DEF copied with revision C's slice
-merged into its GDS, passed every check but DRC in its ``--record`` run
-(setup +9.6 ps, hold +9.2 ps, IR 0.74%, ``eco_cells`` 0; the release runs DRC),
-and the own comparison (``make metal-top-same``) finds it equal part by part to
-the spare base's top.
+merged into its GDS, passed every check but DRC in its first ``--record`` run
+on the top of ``sp01``. On the top rebuilt for the copy-ready inputs (run
+``sp02``, commit ``f16ddaf``) its whole sign-off with ``--record`` gave::
+
+    SIGNOFF PASS mre_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +23.8 ps, hold +9.2 ps, IR 0.74%, DRC 0 judged and ``eco_cells``
+0, and the own comparison finds it equal part by part to the spare base's top.
 
 Own checks on revision C: floorplan with spare targets (9 spare cells in use,
 at most 20 allowed), scan shift through the unchanged chains, four-state reset,
-SLVT, clock slew, IR split and clock gating pass; flat timing fails as on the
-spare base (run record ``sp01``), since the change touches no copy-ready path.
+SLVT, clock slew, IR split and clock gating pass. Flat timing failed as on the
+spare base's first top (run record ``sp01``), since the change touches no
+copy-ready path, and passes on the top of ``sp02`` (+21.6 ps).
 
 Not done here: the stage does not pick spare cells by timing, only by
 distance; hold on the new paths is what the base's buffers give (+17.2 ps worst

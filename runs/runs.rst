@@ -100,4 +100,13 @@ m01    875d0b6   revision C slice,     +30.4     0          +17.2     n/a       
 m01t   875d0b6   revision C top        +9.6      0          +9.2      n/a        0      1,071 top    ``m01_revision_c``
                  (all but DRC,
                  --record)
+sp02   f16ddaf   spare top, ECO on     +23.8     0          +9.2      n/a        0      1,071 top    ``sp01_spare_base``
+                 copy-ready inputs,
+                 whole sign-off
+                 (SIGNOFF PASS), flat
+                 +21.6; revision C's
+                 top the same
+r04    c8e1a91   release 1.2 attempt,  n/a       n/a        n/a       n/a        n/a    n/a          ``r04_release``
+                 stopped: three runs
+                 killed for memory
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

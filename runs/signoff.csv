@@ -161,8 +161,8 @@ mre_top_metal,exceptions,12
 mre_top_metal,hold_slack_ns,0.009214
 mre_top_metal,max_delays_ns,1
 mre_top_metal,period_ns,1
-mre_top_metal,power_mw,376.038
-mre_top_metal,setup_slack_ns,0.009583
+mre_top_metal,power_mw,376.039
+mre_top_metal,setup_slack_ns,0.023849
 mre_top_metal,synth_cells,2458
 mre_top_metal,timed_endpoints,7736
 mre_top_metal,wire_length_um,285204
@@ -181,8 +181,8 @@ mre_top_spare,exceptions,12
 mre_top_spare,hold_slack_ns,0.009214
 mre_top_spare,max_delays_ns,1
 mre_top_spare,period_ns,1
-mre_top_spare,power_mw,376.035
-mre_top_spare,setup_slack_ns,0.009576
+mre_top_spare,power_mw,376.036
+mre_top_spare,setup_slack_ns,0.023849
 mre_top_spare,synth_cells,2458
 mre_top_spare,timed_endpoints,7736
 mre_top_spare,wire_length_um,285204

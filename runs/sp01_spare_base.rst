@@ -116,5 +116,14 @@ SLVT share, top / block            12.5% / 4.2%               12.9% / 4.2%
 
 The own checks of the spare base then pass at both levels on the rebuilt top:
 floorplan with spare targets, scan shift, four-state reset, SLVT, flat timing
-in both modes, clock slew and clock gating. The sign-off of the rebuilt top is
-recorded below.
+in both modes, clock slew, IR split (1.01% of 2%) and clock gating. The
+rebuilt top's whole sign-off with ``--record`` (DRC included):
+
+::
+
+    SIGNOFF PASS mre_top_spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +23.8 ps at SS, hold +9.2 ps at FF, port skew 22.7 ps at FF, IR 0.74%,
+DRC 0 judged (443 of 2,214 windows), 9,601 placed cells, 376.0 mW for the
+block. Revision C's top on this top passed the same way (run record
+``m01_revision_c``).
