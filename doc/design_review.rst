@@ -588,8 +588,10 @@ where it must fail.
      - A new base of revision B's function, the spare base, with revision A's
        outline, pins and pin order held by ``[frozen]``; revision C is made on
        it. The spare stage is off in the released builds.
-     - Release 1.2's record compares the six released configurations' DEFs
-       with release 1.1's; the spare base's ``frozen`` check at both levels.
+     - The spare base's ``frozen`` check at both levels (``sp01``,
+       ``sp02``). Release 1.2's record is to compare the six released
+       configurations' DEFs with release 1.1's; its stopped run ``r04`` found
+       five of them equal (revision B's top was not built yet).
    * - S2
      - Holding M5 and M6 fails if the change taps a clock leaf or reroutes
        whole nets on M2 to M6.
