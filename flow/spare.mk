@@ -4,10 +4,17 @@
 SPARE_OUT := build/spare
 SPARE_SLICE_OUT := $(SPARE_OUT)/slice
 SPARE_TOP_OUT := $(SPARE_OUT)/top
+# Revision A's routed layouts, whose pins the spare base copies. They are
+# passed on by name, because in the spare base's own sub-makes SLICE_OUT and
+# TOP_OUT name the spare base's folders, and a sub-make of theirs would
+# otherwise take the spare base's own DEFs as the pin reference.
+SPARE_PINS_SLICE ?= $(abspath $(SLICE_OUT)/6_final.def)
+SPARE_PINS_TOP ?= $(abspath $(TOP_OUT)/6_final.def)
 SPARE_VARS := MRE_PERIOD=1000 SLICE_OUT=$(SPARE_SLICE_OUT) TOP_OUT=$(SPARE_TOP_OUT) \
 	"SLICE_RTL=$(ECO_SLICE_RTL)" SLICE_SPARES=1 TOP_SPARES=1 \
 	TOP_SLICE_VIEWS=$(SPARE_SLICE_OUT)/views TOP_SLICE_GDS=$(SPARE_SLICE_OUT)/6_final.gds \
-	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
+	SPARE_PINS_SLICE=$(SPARE_PINS_SLICE) SPARE_PINS_TOP=$(SPARE_PINS_TOP) \
+	SLICE_PINS_DEF=$(SPARE_PINS_SLICE) TOP_PINS_DEF=$(SPARE_PINS_TOP)
 # Groups that the spare stage places at each level
 SPARE_GROUP_COUNTS := SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=19
 SPARE_CHECKS = $(SPARE_VARS) $(SPARE_GROUP_COUNTS) CHECKS_OUT=build/checks/spare RESET_RTL=$(ECO_OUT)/rtl \
