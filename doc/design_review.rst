@@ -589,9 +589,9 @@ where it must fail.
        outline, pins and pin order held by ``[frozen]``; revision C is made on
        it. The spare stage is off in the released builds.
      - The spare base's ``frozen`` check at both levels (``sp01``,
-       ``sp02``). Release 1.2's record is to compare the six released
-       configurations' DEFs with release 1.1's; its stopped run ``r04`` found
-       five of them equal (revision B's top was not built yet).
+       ``sp02``, ``r05``). Release 1.2's run ``r05`` built all six released
+       configurations again and found their DEFs equal to release 1.1's
+       (first attempt ``r04``: five of them, before it stopped).
    * - S2
      - Holding M5 and M6 fails if the change taps a clock leaf or reroutes
        whole nets on M2 to M6.

@@ -109,4 +109,9 @@ sp02   f16ddaf   spare top, ECO on     +23.8     0          +9.2      n/a       
 r04    c8e1a91   release 1.2 attempt,  n/a       n/a        n/a       n/a        n/a    n/a          ``r04_release``
                  stopped: three runs
                  killed for memory
+r05    46192cc   release 1.2: ten      +12.0     0          +0.2      n/a        0      n/a          ``r05_release``
+                 configurations,
+                 --release, all
+                 SIGNOFF PASS; worst
+                 of the ten
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
