@@ -122,6 +122,8 @@ METAL_CHECKS = CHECKS_OUT=build/checks/metal SLICE_OUT=$(METAL_SLICE_OUT) TOP_OU
 .PHONY: metal-top-same metal-top-same-bad
 checks-metal: signoff-top-metal
 	@rm -f $(SIGNOFF_OUT)/checks_slice_metal.failed $(SIGNOFF_OUT)/checks_top_metal.failed $(SIGNOFF_OUT)/metal_top_same.failed
+	@rm -f $(SIGNOFF_OUT)/keep_ports.failed
+	$(MAKE) keep-ports-check review-c-bad || touch $(SIGNOFF_OUT)/keep_ports.failed
 	$(MAKE) metal-top-same metal-top-same-bad || touch $(SIGNOFF_OUT)/metal_top_same.failed
 	$(MAKE) -k checks LEVEL=slice $(METAL_CHECKS) || touch $(SIGNOFF_OUT)/checks_slice_metal.failed
 	$(MAKE) -k checks LEVEL=top $(METAL_CHECKS) || touch $(SIGNOFF_OUT)/checks_top_metal.failed

@@ -115,4 +115,4 @@ reason = "with test_mode at 1 the tester drives each reset straight from its pin
 [frozen]
 start = "build/top/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the spare base keeps revision A's outline, pins and reserved M7 bands, so that a chip takes it into the same floorplan"
+reason = "the spare base keeps revision A's outline and pins, so that a chip takes it into the same floorplan; the reserved M7 bands are held by the project's floorplan check, not by this table"
