@@ -9,6 +9,9 @@ SLICE_SETTINGS := flow/slice/settings.tcl
 SLICE_PINS_DEF ?=
 # 1 switches the spare stage on, for the spare base
 SLICE_SPARES ?=
+# The memory clock step: leaf hangs each macro's clock pin on a register leaf
+# through a buffer of its own, gated hangs each memory's clock gate (revision D)
+SLICE_MACRO_CLOCKS ?= leaf
 SLICE_SPARE_SCRIPTS := $(if $(SLICE_SPARES),flow/common/spares.tcl flow/slice/spares.tcl)
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
@@ -17,7 +20,8 @@ SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl
 
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
-	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES)
+	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES) \
+	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS)
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -89,7 +93,8 @@ $(SLICE_VIEWS)/mre_slice_tt.lib $(SLICE_VIEWS)/mre_slice_ff.lib: $(SLICE_VIEWS)/
 		VIEW_CORNER=$(shell echo $* | tr a-z A-Z) THREADS=2 $(call pnr,flow/slice/views.tcl) > $(SLICE_OUT)/logs/views_$*.log 2>&1
 
 # Clock tree, routing and the final database
-SLICE_CTS_SCRIPTS := $(addprefix flow/slice/,cts.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl vt_swap.tcl)
+SLICE_CTS_SCRIPTS := $(addprefix flow/slice/,cts.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl vt_swap.tcl) \
+	$(if $(filter gated,$(SLICE_MACRO_CLOCKS)),flow/slice/macro_clock_gates.tcl)
 SLICE_ROUTE_SCRIPTS := $(addprefix flow/slice/,route.tcl channels.tcl settings.tcl) $(addprefix flow/common/,corners.tcl checks.tcl timing_report.tcl vt_swap.tcl)
 
 .PHONY: cts-slice route-slice gds-slice final-slice
