@@ -17,6 +17,35 @@ MEMORY = re.compile(r"^fakeram")
 MEMORY_CLOCK_PIN = "clk"
 SPARE = "spare"
 SLICE_CLOCK_PIN = "clk"
+HOLD_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+
+# Classes of the flops on an ungated branch
+EVERY_CYCLE = "loads every cycle"
+SYNCHRONIZER = "synchronizer"
+SPARE_FLOP = "spare"
+SMALL_BANK = "bank under four"
+LARGE_BANK = "bank of four or more"
+CLASSES = (EVERY_CYCLE, SYNCHRONIZER, SPARE_FLOP, SMALL_BANK, LARGE_BANK)
+LARGE_BANK_SIZE = 4
+LOAD_ENABLE = "load enable"
+
+# Synthesis names a mapped flop after its register and appends the type of the
+# generic cell that it came from: the kind, then the polarity of the clock, of
+# the reset with its value, and of the enable. The table holds the types that
+# occur in the released layouts and the spare base. Any other suffix fails the
+# check, because its class is not known.
+FLOP_TYPES = {
+    "$_DFF_P_": EVERY_CYCLE,          # rising edge
+    "$_SDFF_PP0_": EVERY_CYCLE,       # synchronous reset to 0
+    "$_DFFE_PP_": LOAD_ENABLE,
+    "$_SDFFE_PP0P_": LOAD_ENABLE,     # synchronous reset to 0 ahead of the enable
+}
+FLOP_TYPE = re.compile(r"^(.+?)(\$_\w+_)$")
+BIT_INDEX = re.compile(r"\[\d+\]$")
+
+# Stages of mre_sync and mre_reset_sync, whose cells are instantiated by hand
+# and keep their instance names
+SYNC_STAGE = re.compile(r"^(.+)\.u_stage([12])$")
 
 # Sections that hold no connection are skipped whole, so their lines go unchecked.
 READ_SECTIONS = ("COMPONENTS", "PINS", "NETS")
@@ -228,6 +257,10 @@ def trace(layout, port):
     return clock
 
 
+def plural(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
 def percent(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
@@ -252,6 +285,106 @@ def behind(pins):
     return f"{gated} behind a gate, {len(pins) - gated} ungated"
 
 
+# Stage 1 must reach stage 2's D, through hold buffers at most.
+def synchronizers(layout):
+    found = set()
+    for name in layout.masters:
+        match = SYNC_STAGE.match(name)
+        if not match or match.group(2) != "1":
+            continue
+        second = match.group(1) + ".u_stage2"
+        if not FLOP.match(layout.masters.get(second, "")):
+            continue
+        pending = [layout.net_of.get((name, pin)) for pin in ("QN", "Q")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in layout.nets.get(net, ()):
+                if (instance, pin) == (second, "D"):
+                    found.update((name, second))
+                elif pin == "A" and HOLD_BUFFER.match(layout.masters.get(instance, "")):
+                    pending.append(layout.net_of.get((instance, "Y")))
+    return found
+
+
+# A bank is a register's flops with a load enable, gated or not, so a gate
+# that serves only part of a bank leaves the rest in its class.
+class Classes:
+    def __init__(self, layout):
+        stages = synchronizers(layout)
+        self.of = {}
+        self.bank = {}
+        self.size = {}
+        self.unknown = []
+        for name, master in layout.masters.items():
+            if not FLOP.match(master):
+                continue
+            typed = FLOP_TYPE.match(name)
+            kind = FLOP_TYPES.get(typed.group(2)) if typed else None
+            if name.startswith(SPARE):
+                self.of[name] = SPARE_FLOP
+            elif kind == LOAD_ENABLE:
+                bank = BIT_INDEX.sub("", typed.group(1))
+                self.bank[name] = bank
+                self.size[bank] = self.size.get(bank, 0) + 1
+            elif kind:
+                self.of[name] = kind
+            elif not typed and name in stages:
+                self.of[name] = SYNCHRONIZER
+            else:
+                self.unknown.append(name)
+        for name, bank in self.bank.items():
+            self.of[name] = LARGE_BANK if self.size[bank] >= LARGE_BANK_SIZE else SMALL_BANK
+
+    def failures(self, where=""):
+        found = [f"flop {name}{where} fits no class: no known type suffix, spare name or synchronizer stage"
+                 for name in sorted(self.unknown)[:10]]
+        if len(self.unknown) > 10:
+            found.append(f"{len(self.unknown) - 10} more flops{where} fit no class")
+        return found
+
+    def ungated(self, flops):
+        return Ungated(self, [name for name, depth in flops.items() if depth == 0 and name in self.of])
+
+
+class Ungated:
+    def __init__(self, classes, names):
+        self.count = {kind: 0 for kind in CLASSES}
+        self.banks = {SMALL_BANK: {}, LARGE_BANK: {}}
+        for name in names:
+            kind = classes.of[name]
+            self.count[kind] += 1
+            if kind in self.banks:
+                bank = classes.bank[name]
+                size, ungated = self.banks[kind].get(bank, (classes.size[bank], 0))
+                self.banks[kind][bank] = (size, ungated + 1)
+
+    def add(self, other, times=1):
+        for kind in CLASSES:
+            self.count[kind] += times * other.count[kind]
+
+    def rows(self, banks=True):
+        rows = ["  ungated flops by class"]
+        for kind in CLASSES:
+            listed = f"  in {plural(len(self.banks[kind]), 'bank')}" if banks and kind in self.banks else ""
+            rows.append(f"    {kind:<29}{self.count[kind]:6d}{listed}")
+        if not banks:
+            return rows
+        titles = {SMALL_BANK: "banks under four", LARGE_BANK: "banks of four or more"}
+        for kind, found in self.banks.items():
+            if not found:
+                continue
+            title = f"{titles[kind]} with a load enable"
+            width = max(len(title) - 2, max(len(bank) for bank in found))
+            rows.append(f"  {title:<{width + 2}}  flops  ungated")
+            for bank, (size, ungated) in sorted(found.items()):
+                rows.append(f"    {bank:<{width}}  {size:5d}  {ungated:7d}")
+        return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(ROOTS), required=True)
@@ -259,6 +392,10 @@ def main():
     parser.add_argument("--slice", help="routed slice DEF, which adds the whole block's figures at the top")
     parser.add_argument("--min-gated-percent", type=float, default=0.0,
                         help="least gated share of the level, or of the block when --slice is given")
+    parser.add_argument("--gated-memories", action="store_true",
+                        help="fail unless every SRAM clock pin of the level, or of the block, is behind a clock gate")
+    parser.add_argument("--gated-banks", action="store_true",
+                        help="fail when a flop of a bank of four or more with a load enable is on an ungated branch")
     parser.add_argument("--report", help="file that gets a copy of the report")
     args = parser.parse_args()
 
@@ -286,12 +423,14 @@ def main():
         if layout.design != DESIGNS[args.level]:
             raise CheckError(f"{args.layout} holds {layout.design}, not {DESIGNS[args.level]}")
         clocks = [trace(layout, port) for port in ROOTS[args.level]]
+        classes = Classes(layout)
         slice_layout = None
         if args.slice:
             slice_layout = Layout(args.slice)
             if slice_layout.design != DESIGNS["slice"]:
                 raise CheckError(f"{args.slice} holds {slice_layout.design}, not {DESIGNS['slice']}")
             slice_clock = trace(slice_layout, ROOTS["slice"][0])
+            slice_classes = Classes(slice_layout)
     except CheckError as error:
         failures.append(str(error))
         finish()
@@ -313,6 +452,8 @@ def main():
             say(f"    {' '.join(sorted(clock.slices))}")
         if clock.others:
             say(f"  other pins on the clock nets   {len(clock.others):6d}  {', '.join(clock.others[:5])}")
+        for row in classes.ungated(clock.flops).rows():
+            say(row)
         for name, depth in clock.flops.items():
             if name in reached:
                 failures.append(f"flop {name} is reached from both {reached[name][0]} and {clock.port}")
@@ -344,8 +485,19 @@ def main():
         failures.append(f"SRAM {name} is reached from no clock port")
     for name in sorted(slices):
         failures.append(f"{name} gets no clock on its pin {SLICE_CLOCK_PIN}")
+    failures += classes.failures()
     share = percent(level.gated, level.gated + level.ungated)
     share_of = f"level {layout.design}"
+
+    # SRAM pins and enable banks of the level
+    all_memories = sorted(name for name, master in layout.masters.items() if MEMORY.match(master))
+    memory_pins = len(all_memories)
+    gated_memories = {name for clock in clocks for name, depth in clock.memories.items() if depth > 0}
+    memories_gated = len(gated_memories)
+    ungated_memories = [name for name in all_memories if name not in gated_memories]
+    open_flops = classes.ungated({name: depth for name, (_, depth) in reached.items()})
+    large_banks = [f"{bank} ({ungated} of {size})" for bank, (size, ungated) in sorted(open_flops.banks[LARGE_BANK].items())]
+    large_bank_flops = open_flops.count[LARGE_BANK]
 
     # Whole block: a slice instance behind a gate of the top has every flop gated
     if slice_layout is not None:
@@ -368,6 +520,41 @@ def main():
         say(f"  spare flops                    {level.spare + len(instances) * inside.spare:6d}")
         say(f"  SRAM clock pins                {len(instances) * len(slice_clock.memories):6d}  "
             f"({behind(slice_clock.memories)} in each slice)")
+        failures += slice_classes.failures(f" of {args.slice}")
+
+        # SRAM pins and enable banks of the block
+        open_instances = sum(1 for depth in instances if depth == 0)
+        slice_memories = [name for name, master in slice_layout.masters.items() if MEMORY.match(master)]
+        slice_gated = sum(1 for depth in slice_clock.memories.values() if depth > 0)
+        memory_pins = SLICES * len(slice_memories)
+        memories_gated = sum(len(slice_memories) if depth else slice_gated for depth in instances)
+        ungated_memories = sorted(name for name in slice_memories if slice_clock.memories.get(name, 0) == 0)
+        inside_ungated = slice_classes.ungated(slice_clock.flops)
+        open_flops.add(inside_ungated, open_instances)
+        for row in open_flops.rows(banks=False):
+            say(row)
+        large_bank_flops = open_flops.count[LARGE_BANK]
+        if open_instances:
+            large_banks += [f"{bank} ({ungated} of {size}) in each slice"
+                            for bank, (size, ungated) in sorted(inside_ungated.banks[LARGE_BANK].items())]
+
+    say()
+    say(f"SRAM pins and enable banks of the {share_of}:")
+    if memory_pins or args.gated_memories:
+        say(f"SRAM clock pins behind a gate {memories_gated} of {memory_pins}")
+    say(f"flops with a load enable in banks of four or more on an ungated branch {large_bank_flops}")
+    if args.gated_memories:
+        if not memory_pins:
+            failures.append(f"{args.layout} holds no SRAM clock pin"
+                            + (", and the top needs --slice for the block's" if args.level == "top" else ""))
+        elif memories_gated < memory_pins:
+            where = " in each slice" if slice_layout is not None else ""
+            failures.append(f"SRAM clock pins behind a gate {memories_gated} of {memory_pins}, "
+                            f"ungated{where}: {' '.join(ungated_memories)}")
+    if args.gated_banks and large_bank_flops:
+        shown = ", ".join(large_banks[:10]) + (f" and {len(large_banks) - 10} more" if len(large_banks) > 10 else "")
+        failures.append(f"{plural(large_bank_flops, 'flop')} with a load enable in banks of four or more "
+                        f"on an ungated branch: {shown}")
 
     if share < args.min_gated_percent:
         failures.append(f"the {share_of} has {share:.1f}% of its flops behind a clock gate, "

@@ -49,7 +49,7 @@ endef
 
 .PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-spares-bad check-scan check-scan-bad check-reset check-reset-bad \
 	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad \
-	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad
+	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad check-clock-gating-memory-bad
 
 # In CI, the floorplan and scan targets of both levels on their placed layouts
 ci-checks:
@@ -229,10 +229,16 @@ check-ir-split-bad:
 
 # Clock gating, traced from the clock ports of the routed layout
 # At the top the slice's layout gives the whole block's share, which the limit
-# then applies to.
+# then applies to. GATED_MEMORIES=1 fails on any SRAM clock pin outside a gate,
+# and GATED_BANKS=1 on any flop of a bank of four or more with a load enable on
+# an ungated branch (revision D's goals, of the block at the top). The released
+# layouts meet neither, so both are off unless set.
 MIN_GATED_PERCENT ?= 0
+GATED_MEMORIES ?= 0
+GATED_BANKS ?= 0
 clock_gating_run = $(PYTHON) $(CHECK_SCRIPTS)/check_clock_gating.py --level $(LEVEL) --def $(1) \
-	$(if $(filter top,$(LEVEL)),--slice $(SLICE_DEF)) --min-gated-percent $(MIN_GATED_PERCENT) --report $(2)
+	$(if $(filter top,$(LEVEL)),--slice $(or $(3),$(SLICE_DEF))) --min-gated-percent $(MIN_GATED_PERCENT) \
+	$(if $(filter 1,$(GATED_MEMORIES)),--gated-memories) $(if $(filter 1,$(GATED_BANKS)),--gated-banks) --report $(2)
 
 check-clock-gating:
 	@mkdir -p $(CHECKS_OUT)
@@ -250,3 +256,29 @@ check-clock-gating-bad:
 	@grep -q '^FAIL clock gating: no clock port reaches 1 of the' $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).rpt \
 		|| { echo "the check did not fail on the unclocked flop"; exit 1; }
 	rm -f $(CHECKS_OUT)/bad/clock_gating_$(LEVEL).def
+
+# The case moves the low group macro's clock pin from its gate onto the ungated
+# tree (the clock port's net in a placed layout). At the top it damages the
+# slice's layout, which holds the SRAMs. The damaged copy must have fewer pins
+# behind a gate than the layout itself, and the failure must name the macro, so
+# a layout without memory gates cannot pass here.
+memory_bad_slice = $(CHECKS_OUT)/bad/clock_gating_memory_slice.def
+memory_bad_level = $(if $(filter top,$(LEVEL)),$(LEVEL_DEF),$(1))
+gated_memory_pins = $$(sed -n 's/^SRAM clock pins behind a gate \([0-9]*\) of [0-9]*$$/\1/p' $(1))
+
+check-clock-gating-memory-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	sed -f $(CASES)/clock_gating_memory_ungated$(if $(filter %3_place.def,$(SLICE_DEF)),_placed).sed $(SLICE_DEF) \
+		> $(memory_bad_slice)
+	$(call clock_gating_run,$(call memory_bad_level,$(SLICE_DEF)),$(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL)_layout.rpt) \
+		--gated-memories > /dev/null || true
+	$(call must_fail,$(call clock_gating_run,$(call memory_bad_level,$(memory_bad_slice)),$(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL).rpt,$(memory_bad_slice)) \
+		--gated-memories > /dev/null)
+	grep '^SRAM clock pins\|^FAIL' $(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL).rpt
+	@layout=$(call gated_memory_pins,$(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL)_layout.rpt); \
+	damaged=$(call gated_memory_pins,$(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL).rpt); \
+	test -n "$$layout" && test -n "$$damaged" && test "$$damaged" -lt "$$layout" \
+		|| { echo "the case took no SRAM clock pin off a gate (behind a gate: layout '$$layout', damaged '$$damaged')"; exit 1; }
+	@grep -q '^FAIL clock gating: SRAM clock pins behind a gate .*ungated.*: .*u_walker\.u_group_low\.u_macro' \
+		$(CHECKS_OUT)/bad/clock_gating_memory_$(LEVEL).rpt || { echo "the check did not fail on the moved SRAM clock pin"; exit 1; }
+	rm -f $(memory_bad_slice)
