@@ -132,16 +132,19 @@ def prepare(args):
     with open(bench, "w") as text:
         text.write("`timescale 1ns/10ps\n")
         text.write(BENCH[args.level].replace("CYCLES", str(CYCLES_AFTER_RELEASE)))
-    cells = os.path.join(args.platform, "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    # Revision D's memory gates put a kit buffer into the RTL.
+    cells = [os.path.join(args.platform, "verilog/stdcell", name)
+             for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")]
     models = [os.path.join(args.models, f) for f in ("fakeram_256x64.v", "fakeram_256x128.v")]
-    for path in [cells] + models:
+    for path in cells + models:
         if not os.path.exists(path):
             sys.exit(f"FAIL reset {args.level}: {path} is missing")
     with open(os.path.join(args.out, "files.f"), "w") as text:
         text.write("--timescale 1ns/10ps\n")
         for path in rtl_files(args.rtl, args.level) + models:
             text.write(os.path.abspath(path) + "\n")
-        text.write(f"-v {cells}\n")
+        for path in cells:
+            text.write(f"-v {path}\n")
         text.write(os.path.abspath(bench) + "\n")
 
 
