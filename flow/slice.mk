@@ -13,6 +13,8 @@ SLICE_SPARES ?=
 # through a buffer of its own, gated hangs each memory's clock gate (revision D)
 SLICE_MACRO_CLOCKS ?= leaf
 SLICE_SPARE_SCRIPTS := $(if $(SLICE_SPARES),flow/common/spares.tcl flow/slice/spares.tcl)
+# Patterns of the CTRL flops whose centre takes two spare groups (empty keeps the stage's own)
+SLICE_SPARE_CTRL_FLOPS ?=
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl) \
@@ -21,7 +23,7 @@ SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES) \
-	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS)
+	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)"
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -38,7 +40,7 @@ $(SLICE_OUT)/stamps/floorplan: $(SLICE_OUT)/1_synth.v FORCE
 	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS) $(SLICE_PINS_DEF) $(if $(SLICE_PINS_DEF),flow/common/pins_from.tcl),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/place: $(SLICE_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS) $(SLICE_SPARE_SCRIPTS),$(THREADS) $(MRE_PERIOD)$(if $(SLICE_SPARES), spares))
+	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS) $(SLICE_SPARE_SCRIPTS),$(THREADS) $(MRE_PERIOD)$(if $(SLICE_SPARES), spares)$(if $(SLICE_SPARE_CTRL_FLOPS), $(SLICE_SPARE_CTRL_FLOPS)))
 
 # Synthesis
 $(SLICE_OUT)/1_synth.v: $(SLICE_OUT)/stamps/synth

@@ -21,6 +21,9 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mre_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/mre_slice_ff.lib
 TOP_SLICE_GDS ?= build/slice/6_final.gds
+# The slice's mean clock arrival at its port registers by corner, in ps, when
+# its views are not revision A's (empty keeps the top's settings)
+TOP_SLICE_CLOCK_ARRIVAL ?=
 
 # The release's layouts were built with 8 threads at both levels; another
 # count lays out a different top.
@@ -30,7 +33,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
-	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
+	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)"
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 

@@ -77,7 +77,6 @@ foreach inst [$block getInsts] {
     [get_property $pin slew_max] $gate_slew $out_slew $count $inputs $hold]
 }
 puts $report "hold buffers in front of the macro inputs: $total_buffers"
-puts $report [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 
 # Memory gates' enables
 set enables [get_pins -quiet *u_clock_gate.u_icg/ENA]
@@ -90,3 +89,5 @@ if {[llength $enables] > 0} {
   }
 }
 close $report
+report_worst_slack -max -digits 1 >> $::env(REPORT_FILE)
+report_worst_slack -min -digits 1 >> $::env(REPORT_FILE)

@@ -16,7 +16,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CTRL takes two groups, since a change of its bits needs an AO22 for the
 # write and another for the read.
-lassign [spare_centre {u_regs.enable* u_regs.discard* u_regs.prune*}] ctrl_x ctrl_y
+# A slice may name its CTRL flops exactly, where the released patterns also
+# take the discard counter.
+set ctrl_patterns {u_regs.enable* u_regs.discard* u_regs.prune*}
+if {[info exists ::env(SPARE_CTRL_FLOPS)] && $::env(SPARE_CTRL_FLOPS) ne ""} {
+  set ctrl_patterns $::env(SPARE_CTRL_FLOPS)
+}
+lassign [spare_centre $ctrl_patterns] ctrl_x ctrl_y
 set targets [list spare_ctrl0 $ctrl_x $ctrl_y spare_ctrl1 $ctrl_x $ctrl_y]
 for {set lane 0} {$lane < 2} {incr lane} {
   set lane_name "g_lane\\\[$lane\\\].u_lane"

@@ -89,6 +89,10 @@ set band_clearance 1.0
 # from the slice's sign-off run on the views in use. The trunk is balanced on
 # the slow figure and the others are checked after routing.
 set slice_clock_arrival {SS 260.8 TT 196.0 FF 160.0}
+# A slice with a tree of another depth, such as revision D's, brings its own.
+if {[info exists ::env(SLICE_CLOCK_ARRIVAL)] && $::env(SLICE_CLOCK_ARRIVAL) ne ""} {
+  set slice_clock_arrival $::env(SLICE_CLOCK_ARRIVAL)
+}
 set balance_step 15.0
 set balance_stages 48
 # Hold repair after the tree keeps 12 ps. Flat timing, whose mean clock
