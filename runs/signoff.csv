@@ -71,6 +71,25 @@ mre_slice_metal,setup_slack_ns,0.030431
 mre_slice_metal,synth_cells,11321
 mre_slice_metal,timed_endpoints,15368
 mre_slice_metal,wire_length_um,195973
+mre_slice_power,bench_intake_per_kcycle,1000
+mre_slice_power,bench_lag4_intake_per_kcycle,500
+mre_slice_power,bench_lane_copies_per_kcycle,1000
+mre_slice_power,bench_latency_cycles,12
+mre_slice_power,bench_prune_intake_per_kcycle,1000
+mre_slice_power,bench_prune_latency_cycles,12
+mre_slice_power,bench_prune_stopped_intake_per_kcycle,1000
+mre_slice_power,cell_area_um2,2485.35
+mre_slice_power,core_area_um2,22290.4
+mre_slice_power,die_area_um2,22290.4
+mre_slice_power,excepted_endpoints,0
+mre_slice_power,exceptions,2
+mre_slice_power,hold_slack_ns,0.020248
+mre_slice_power,period_ns,1
+mre_slice_power,power_mw,25.1297
+mre_slice_power,setup_slack_ns,0.015923
+mre_slice_power,synth_cells,10691
+mre_slice_power,timed_endpoints,15400
+mre_slice_power,wire_length_um,197751
 mre_slice_spare,bench_intake_per_kcycle,1000
 mre_slice_spare,bench_lag4_intake_per_kcycle,500
 mre_slice_spare,bench_lane_copies_per_kcycle,1000
