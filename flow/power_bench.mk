@@ -50,10 +50,11 @@ macro-duty-check: power-sources
 	$(call macro_duty_run,$(POWER_OUT),$(MACRO_DUTY_OUT))
 	@$(call macro_duty_verdict,$(MACRO_DUTY_OUT))
 
-# The check must fail on revision D's RTL with the list macros enabled in every cycle, and name them
+# The check must fail on revision D's RTL with the list macros enabled in every cycle, and name
+# them, and on memory gates held open while the macros' enables stay as they were
 MACRO_DUTY_BAD = $(POWER_OUT)/bad/macro_duty
 
-macro-duty-bad: power-sources tests/cases/list_read_always.patch
+macro-duty-bad: power-sources tests/cases/list_read_always.patch tests/cases/memory_gate_open.patch
 	rm -rf $(MACRO_DUTY_BAD) && mkdir -p $(MACRO_DUTY_BAD)
 	cp -r $(POWER_OUT)/rtl $(POWER_OUT)/tb $(POWER_OUT)/model $(MACRO_DUTY_BAD)/
 	patch -p1 -d $(MACRO_DUTY_BAD) --batch --forward --no-backup-if-mismatch < tests/cases/list_read_always.patch
@@ -67,3 +68,13 @@ macro-duty-bad: power-sources tests/cases/list_read_always.patch
 			|| { echo "the macro duty check failed, but not on $$macro"; exit 1; }; \
 	done
 	@echo "the macro duty check failed on the list macros, as it should"
+	rm -rf $(MACRO_DUTY_BAD)_open && mkdir -p $(MACRO_DUTY_BAD)_open
+	cp -r $(POWER_OUT)/rtl $(POWER_OUT)/tb $(POWER_OUT)/model $(MACRO_DUTY_BAD)_open/
+	patch -p1 -d $(MACRO_DUTY_BAD)_open --batch --forward --no-backup-if-mismatch < tests/cases/memory_gate_open.patch
+	$(call macro_duty_run,$(MACRO_DUTY_BAD)_open,$(MACRO_DUTY_BAD)_open/run)
+	@if ( $(call macro_duty_verdict,$(MACRO_DUTY_BAD)_open/run) ) > $(MACRO_DUTY_BAD)_open/verdict.txt; then \
+		cat $(MACRO_DUTY_BAD)_open/verdict.txt; echo "the macro duty check passed memory gates held open"; exit 1; \
+	fi
+	@grep -m 1 "macro duty: slice [0-7] group_high clock pin rose" $(MACRO_DUTY_BAD)_open/run/sim.log \
+		|| { echo "the macro duty check did not see the high group macro's clock run in closed cycles"; exit 1; }
+	@echo "the macro duty check failed on memory gates held open, as it should"
