@@ -429,8 +429,9 @@ proc mean_of {pins} {
 }
 
 # Gates move up through buffers whose names match one of the patterns.
+# A gate on reg_clk is judged against reg_clk's own ungated registers.
 proc move_gates {patterns} {
-  global gates tap_nets clock_slew_aim
+  global gates tap_nets clock_slew_aim register_clock_net
   set gated {}
   foreach gate $gates {
     foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
@@ -444,12 +445,23 @@ proc move_gates {patterns} {
       lappend ungated $pin
     }
   }
+  set register_ungated {}
+  set register_gates {}
+  foreach pin [clock_sinks $register_clock_net] {
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      dict set register_gates [get_full_name $pin] 1
+    } else {
+      lappend register_ungated $pin
+    }
+  }
   estimate_parasitics -placement
   set ungated_mean [mean_of $ungated]
+  set register_mean [expr {[llength $register_ungated] > 0 ? [mean_of $register_ungated] : $ungated_mean}]
   foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-    set gap [expr {[mean_of $sinks] - $ungated_mean}]
+    set reference [expr {[dict exists $register_gates [get_full_name [get_pins "[$gate getName]/CLK"]]] ? $register_mean : $ungated_mean}]
+    set gap [expr {[mean_of $sinks] - $reference}]
     set moves 0
     while {$gap > 0} {
       set net [$clock_pin getNet]
@@ -472,7 +484,7 @@ proc move_gates {patterns} {
       $clock_pin disconnect
       $clock_pin connect $upper
       estimate_parasitics -placement
-      set moved_gap [expr {[mean_of $sinks] - $ungated_mean}]
+      set moved_gap [expr {[mean_of $sinks] - $reference}]
       set gate_slew [get_property [get_pins "[$gate getName]/CLK"] slew_max]
       if {abs($moved_gap) >= abs($gap) || $gate_slew > $clock_slew_aim} {
         $clock_pin disconnect
