@@ -305,26 +305,74 @@ detailed_placement
 # Nets behind the gates are named, since with -clk_nets a gated net gets a
 # tree only when it is listed.
 set register_clock_net [[$block findBTerm reg_clk] getNet]
-if {$clock_pin_cell ne ""} {
+# With clock gates on reg_clk the tree's root moved 70 um east of the pin,
+# where the port's wire gave it 63 ps of slew at SS (revision D's top), so the
+# pin gets a buffer then as well.
+set register_pin_cell $clock_pin_cell
+foreach iterm [$register_clock_net getITerms] {
+  if {$register_pin_cell eq "" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set register_pin_cell $register_gated_pin_cell
+  }
+}
+if {$register_pin_cell ne ""} {
   # The reg_clk pin gets its buffer beside it, for the same reason as clk's.
   set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
   set core_x [[$block getCoreArea] xMin]
-  set register_pin_buffer [trunk_buffer reg_clk_pin_buffer [expr {$core_x + $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $clock_pin_cell]
+  set register_pin_buffer [trunk_buffer reg_clk_pin_buffer [expr {$core_x + $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $register_pin_cell]
   set loads [lmap iterm [$register_clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set register_clock_net [drive $register_pin_buffer $loads]
   [$register_pin_buffer findITerm A] connect [[$block findBTerm reg_clk] getNet]
   detailed_placement
 }
 set tree_nets [concat [lmap net $tap_nets {$net getName}] [list [$port_tap_net getName] [$register_clock_net getName]]]
+set register_gate_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[[$inst findITerm CLK] getNet] eq $register_clock_net} {
+      lappend register_gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    } else {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
   }
 }
 set_cts_config -root_buf $trunk_cell -buf_list $tree_cells
 # The tree builder would delay these trees for hold into the slices on its
 # own. The balance below does that against the slice views instead.
 clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_max_skew -max_slew $clock_slew_aim -apply_ndr none -no_tree_balance
+
+# Trees behind gates on reg_clk
+# The register port's holding flops stand in its region at the west pins,
+# which keeps out cells that are not its members, so the tree builder's
+# buffers landed outside it and left up to 110 ps of slew on wires of 156 um
+# (revision D's top). Each such gate drives one buffer of its own instead, a
+# member of its registers' region, set at their centre and legalized there.
+foreach name $register_gate_nets {
+  set net [$block findNet $name]
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      incr sum_x [iterm_x $iterm]
+      incr sum_y [iterm_y $iterm]
+    }
+  }
+  set leaf [trunk_buffer "${name}_leaf" [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] \
+    $register_gate_leaf_cell]
+  drive $leaf $sinks
+  [$leaf findITerm A] connect $net
+  # The buffer joins its registers' region, which would else keep it out.
+  set group [[[lindex $sinks 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $leaf
+  }
+  puts [format "gate net %s: %d registers on one buffer at %.2f, %.2f um" $name [llength $sinks] \
+    [expr {[lindex [$leaf getLocation] 0] / double($dbu)}] [expr {[lindex [$leaf getLocation] 1] / double($dbu)}]]
+}
+if {[llength $register_gate_nets] > 0} {
+  detailed_placement
+}
 
 # The clock gates drive their trees' first wire. As ICGx1 they gave it up to
 # 125 ps of slew at the slow corner (run t02), so they are sized up.

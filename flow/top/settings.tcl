@@ -70,6 +70,8 @@ set trunk_offset 3.0
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_cell BUFx4_ASAP7_75t_L
 set tree_max_skew 20
+# The buffer that drives the registers behind a clock gate on reg_clk
+set register_gate_leaf_cell BUFx12f_ASAP7_75t_L
 # Clock slew: the trees aim 15 ps under the SDC's 60 ps, which routing eats
 # into, and no trunk wire runs longer than the repeat distance.
 set clock_slew_aim 45
@@ -83,6 +85,8 @@ set port_register_ports {^(fab_|lnk_)}
 # port's wire, its driver gave them 58.6 ps of slew at SS (run r02), over the
 # grade's limit of 54.5 ps.
 set clock_pin_cell [expr {$::env(MRE_PERIOD) < 1000 ? "BUFx4_ASAP7_75t_L" : ""}]
+# The reg_clk pin's buffer at 1.0 GHz, where reg_clk has clock gates
+set register_gated_pin_cell BUFx4_ASAP7_75t_L
 # Clock buffers keep this far outside the reserved bands, in um
 set band_clearance 1.0
 # Mean clock arrival at the slice's port registers from its clock pin, in ps,
