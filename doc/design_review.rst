@@ -719,3 +719,61 @@ where it must fail.
 Revision B's open case R-B2 (port entries are pruned too) is answered by
 ``keep_ports``: software chooses, and the reset value keeps revision B's
 behaviour.
+
+Power recovery and revision D
+-----------------------------
+
+The plan's section on power recovery and revision D was reviewed once before
+the RTL change and the clock step were final, by reading and arithmetic on the
+requirements, the plan, its draft limits, the released SRAM wrappers, walker,
+lanes and slice clock step, and the Liberty of the macros and clock gates. It
+was fixed as listed. The review found the power arithmetic, the draft limits,
+IR drop, latency, throughput and the chains consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate beside each macro (``mre_clock_gate``, ``ICGx1``) drives a net
+       with one sink, the 25 fF macro clock pin, which the tree builder skips
+       and repair leaves alone. By the Liberty all 64 macro pins see about
+       357 ps of slew at SS (150 ps at FF), over the 60 ps limit and the
+       macro's 227 ps maximum.
+     - high
+     - ``mre_memory_clock_gate`` drives the pin through a ``BUFx12f``, and the
+       clock step may size the gate up to ``ICGx3``. Register gates keep
+       ``mre_clock_gate``.
+     - The project's clock slew check on revision D at SS, TT and FF, which
+       reads every macro, gate and output-stage pin; the sign-off's
+       ``clocks`` and ``electrical`` checks of ``mre_slice_power``; ``d01``
+       (at most 40.9 ps at SS) and ``d02`` (at most 41.8 ps at SS; the clock
+       slew check passes at all three corners, slice and top).
+   * - P2
+     - The draft let the tree builder balance the gated macro pins, but the
+       released clock step stops when a macro's net holds only a gate.
+       Without it each macro pin arrives a gate delay late (about 48 to
+       184 ps at SS), which adds to the hold at FF of a slice's 976 macro
+       inputs, in lane channels that peak at 78.6% at global route (``s05``).
+       Editing the released step would lay out the released revisions again
+       (as S1).
+     - medium
+     - A memory clock step of its own (``SLICE_MACRO_CLOCKS=gated``, default
+       ``leaf``) hangs each gate above its nearest register by the gate and
+       buffer delay. The plan budgets the enable at 130 to 170 ps before the
+       macro's edge.
+     - ``d01``: macro pins at 274 to 349 ps (SS) and 166 to 206 ps (FF)
+       against the spare base's 328 to 333 ps and 202 to 206 ps, 609 hold
+       buffers at the macro inputs against 1,744; ``d02``: 288 to 351 ps and
+       168 to 202 ps, 884 hold buffers. Release 1.3's comparison of
+       the released configurations' DEFs with release 1.2's, to come from the
+       release run.
+
+The draft allowed a wider, earlier enable where a gate's enable came late. It
+was not needed, because the gate's enable is the macro's ``ce_in`` and the
+worst enable path in ``d01`` kept +120.6 ps at SS.

@@ -83,6 +83,36 @@ Revision C's ``CTRL`` read returns bit 3, so software tells the revisions apart
 with the probe of Mosbach-MRE interface (section Other registers and resets).
 The spare base reads 0x4 there, as revision B.
 
+Revision D
+~~~~~~~~~~
+
+Revision D is revision C's function on a new base with gated memory and
+register clocks, built to draw less power on the same traffic (Mosbach-MRE
+plan, section Power recovery and revision D). It takes the same slot as
+revision A, with revision A's outline, pins, pin order and reserved M7 bands at
+both levels, and runs at 1.0 GHz with the released port budgets. Software and
+testbenches see revision C (Mosbach-MRE interface, section Revision D).
+
+================== ===============================================================
+                   Revision D
+================== ===============================================================
+Layout             ``make gds-slice-power gds-top-power``
+Hand-off folder    ``build/handoff/rev_d`` (``make handoff``)
+Sign-off           ``signoff/mre_slice_power.toml``, ``signoff/mre_top_power.toml``
+                   (``make signoff-slice-power signoff-top-power``)
+Own checks         ``make checks-power`` (runs both sign-offs first)
+================== ===============================================================
+
+The folder holds the same views as revision A's. The clock trees, netlists and
+parasitics are revision D's own, so the chip must time it with the timing
+models and SPEF of its folder, not with revision C's.
+
+A chip that already carries revision C's masks cannot take revision D by a
+change in metal, because revision D's base layers are new. Revision D needs a
+full mask set. Its slice and top hold spare groups placed as in the spare base
+(19 in the slice, 19 at the top), so a chip built on revision D can take a
+later change in metal alone, as the spare base took revision C.
+
 1.1 GHz grade
 ~~~~~~~~~~~~~
 

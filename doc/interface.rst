@@ -604,3 +604,25 @@ Port             Dir   Width   Use
 A token's ``spn_data`` holds ``TBL_CMD`` bits 24:0 in bits 24:0. ``ctl_rvalid``
 answers every ``ctl_valid`` two cycles later. ``crd_return`` pulses once for each
 entry the walker takes, and eight times after the group-table clear.
+
+Revision D
+----------
+
+Revision D is revision C at its ports and registers. It gates the clocks of
+its memories and register banks inside the block, and nothing of that can be
+seen outside:
+
+* The ports of ``mre_top`` and ``mre_slice``, their widths, clocks, budgets and
+  transfer rules are those given above.
+* The register map, every field and reset value, and the outcome of every
+  access are revision C's, ``CTRL`` bit 3 (``keep_ports``) included.
+* In ``func`` the block behaves as revision C cycle for cycle. For the same
+  inputs, every copy, counter, credit, acknowledge and reset outcome comes at
+  the same edge.
+
+A testbench written for revision C therefore runs on revision D unchanged and
+must give the same results. The revision probe (section Other registers and
+resets) reads 0xC on revision D as on revision C, and ``ID`` is the same, so
+software cannot tell the two apart and has no need to. The 18 scan chains keep
+their ports and clocks. They are stitched by location, so the order of the
+flops in each chain is revision D's own.

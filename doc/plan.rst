@@ -898,3 +898,186 @@ through a NOR2 and an AO22. That is nine spare cells: one flop, four NOR2 and
 four AO22. Each is the unused spare of its kind nearest to the register or gate
 it serves, which kept the read of ``ctl_rdata[3]`` 10 um from its flop; the
 CTRL groups themselves, 32 um away, had cost that path 54 ps.
+
+Power recovery and revision D
+-----------------------------
+
+Revision D is revision C's function on new base layers, with the memory clocks
+and the clocks of the register banks gated. Its RTL is revision C's with
+``eco/rev_d/rtl.patch`` on top, which make applies to a copy in
+``build/power/rtl``, and ``flow/power.mk`` lays it out with the released
+scripts, the spare stage and the memory clock step below. It drops into
+revision A's slot with revision A's outline, pins and pin order at both levels
+(held by ``[frozen]`` in ``signoff/mre_slice_power.toml`` and
+``signoff/mre_top_power.toml``), runs at 1.0 GHz at SS with the released
+limits, and has spare groups placed by the spare base's stage for a later
+change in metal (19 in the slice, 19 at the top). The slice has one group more
+than the spare base, because its ``CTRL`` groups stand at the centre of the
+four ``CTRL`` flops, which a gate of their own now keeps apart from the
+discard counter, and that centre lies 22 um from a grid point that the spare
+base's covered. The released layouts are built as before.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power report of revision C's slice sign-off in release 1.2 (run ``r05``,
+typical corner, workload window of 46,398.5 ns) splits the slice's power as
+below. The macro power column is the specification's 3 mW for each 256x128 and
+2 mW for each 256x64, which the sign-off adds for every macro whatever it does.
+The macro figures rest on the kit's SRAM Liberty and that figure, so they are
+estimates.
+
+=================== ===== ========= ========= ======= =========== =======
+Part                Count Internal  Switching Leakage Macro power Total
+                          (mW)      (mW)      (mW)    (mW)        (mW)
+=================== ===== ========= ========= ======= =========== =======
+``fakeram_256x128`` 6     16.14     0.01      0.77    18.00       34.93
+``fakeram_256x64``  2     5.38      0.00      0.26    4.00        9.64
+Standard cells            1.35      0.66      0.02                2.03
+Slice                     22.88     0.68      1.05    22.00       46.60
+=================== ===== ========= ========= ======= =========== =======
+
+The standard cells' 2.03 mW is 1.00 mW in the clock network, 0.87 mW in flops
+and 0.17 mW in logic. A macro's internal power is almost all in its clock pin.
+The Liberty
+charges 1.345 pJ on each clock edge whether or not ``ce_in`` is high, 2.69 mW
+at 1 GHz, and every macro clock pin of the released slices is on an ungated
+branch. In the activity of run ``r05`` ``ce_in`` is high in 8.9% of the cycles
+for each list macro, 9.3% for the low group macro, 0.7% for the high one, 0.4%
+for lane 0's member and DF macros and 1.1% for lane 1's. Only 0.8 mW of the
+slice's 21.5 mW of macro clock power falls in enabled cycles. The other
+20.7 mW, 44% of the slice and about 166 mW of the block's 376.0 mW, clocks idle
+macros.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through ``mre_memory_clock_gate``, an
+``ICGx1_ASAP7_75t_R`` followed by a ``BUFx12f_ASAP7_75t_R`` that drives the
+macro's 25 fF clock pin. The buffer is the regular-threshold one because the
+kit's Verilog models, which the project's reset check simulates, hold no
+other. The gate's enable is the wrapper's own ``enable``,
+which is the macro's ``ce_in``. A macro does nothing at an edge with ``ce_in``
+low, and its read data after such a cycle is already treated as unknown, so the
+gate changes nothing that the macro does. No wider enable and no assertion are
+needed, because the gate's enable and ``ce_in`` are one signal.
+
+An ``ICGx1`` alone would drive the macro pin with about 357 ps of slew at SS
+against the clock-path limit of 60 ps, so the gate has the output stage that
+already drives each macro pin in the released slice. Its test enable is tied
+low, not to ``scan_en``, because no macro is in a chain, so in ``shift`` too a
+macro sees an edge only in a cycle with ``ce_in`` high. Register gates keep
+``mre_clock_gate``.
+
+Memory clock step
+~~~~~~~~~~~~~~~~~
+
+The tree builder skips a net with one sink, so it leaves the net from a gate
+to its macro alone. The released step hangs each macro pin on the leaf of the
+nearest register on the macro's clock net, but a gated macro's net holds no
+register. Left on the root net, the gate would be balanced like a register and
+its macro pin would arrive a gate and buffer delay late. Revision D therefore sets ``SLICE_MACRO_CLOCKS=gated``, and
+``flow/slice/cts.tcl`` runs ``flow/slice/macro_clock_gates.tcl``. The default,
+``leaf``, keeps the released step, so the released layouts do not change.
+
+The gated step takes each memory gate's clock pin off its net before the tree
+is built. Afterwards it finds the register on that net nearest to the gate's
+output stage and tries each net from that register's leaf up to the root, with
+the gate at its placed spot or at three points from the net's driver toward the
+output stage (at the driver, a third and two thirds of the way), as ``ICGx1``,
+``ICGx2`` or ``ICGx3``. Among the choices that keep the gate, output stage and
+macro pins under the tree's slew aim of 45 ps, the one that brings the macro
+pin closest to the register's arrival wins. ``4_macro_clocks.rpt`` in
+``build/power/slice`` lists each choice with both arrivals and the three slews.
+
+We tried the step on a trial slice with the memory gates only (run ``d01``).
+At the clock step its macro pins arrived within -26.6 to +33.3 ps of their
+registers, and the routed trial slice met setup with +16.0 ps at SS by the
+flow's timer. Against the spare base:
+
+=============================================== ================ ================
+Figure                                          Spare base       ``d01``
+=============================================== ================ ================
+Macro pin arrival, SS and FF (ps)               328-333, 202-206 274-349, 166-206
+Worst slew at a macro, gate or stage pin, SS    33.5 ps (macros) 40.9 ps
+Hold buffers in front of the macro inputs       1,744            609
+Lane channels on M3 at global route, mean       30.8%, 25.1%     25.0%, 22.1%
+Lane channels on M3 at global route, peak       75.8%, 69.5%     75.8%, 69.5%
+=============================================== ================ ================
+
+Enable budget
+~~~~~~~~~~~~~
+
+A memory gate sees the clock a gate and output-stage delay before its macro
+does, and its enable must set up at that earlier edge. An enable that met the
+macro's 50 ps of setup must now arrive about 130 to 170 ps before the macro's
+edge. The group macros' enables come from the input queue's head in the same
+cycle, the list macros' from the walk counter and the lanes' from the window's
+valid bit. In run ``d01`` the worst of them had +120.6 ps at SS (the high group
+macro's gate, from ``u_queue.read_ptr[2]``) and the other seven +143.7 to
++199.3 ps, so no enable has to come from an earlier condition.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every bank of four or more flops that loads under one enable gets a
+``mre_clock_gate``, in both clock domains and at both levels, and smaller banks
+keep their load-enable multiplexer. A bank's reset is ORed into its gate's
+enable. A valid bit that also clears on its own (``g_valid``, ``l_valid``,
+``w_valid``) stays on the ungated clock, and only its data moves behind the
+gate. The first seven banks below are in the slice, the next five in the top on
+``clk`` and the last two on ``reg_clk``. Flops are counted in the RTL.
+
+======================================== ===== ==================== =====================================================
+Bank (module)                            Flops Gate                 Enable
+======================================== ===== ==================== =====================================================
+``step`` (``mre_slice_clear``)           9     ``u_step_gate``      ``!running || rst``
+``CTRL`` (``mre_slice_regs``)            4     ``u_ctrl_gate``      ``write_ctrl || rst``
+``g_token``, ``g_data`` (``mre_walker``) 97    ``u_group_gate``     ``take || rst``
+``l_token`` to ``l_count`` (five fields) 111   ``u_list_gate``      ``g_advance || rst``
+``w_token``, ``w_desc``, ``w_command``   92    ``u_window_gate``    ``l_advance || rst``
+``w_pos``, ``w_left``                    10    ``u_walk_gate``      ``l_advance || (issue && !w_last) || rst``
+``w_row``                                9     ``u_first_row_gate`` ``first_row_load || rst`` (the first row's gate)
+``pending`` (``mre_reg_core``)           8     ``u_pending_gate``   ``send || state == WAIT || core_rst``
+``select`` (``mre_reg_core``)            8     ``u_select_gate``    ``send || core_rst``
+``command`` (``mre_table_cmd``)          25    ``u_command_gate``   ``token_taken || core_rst``
+``applied`` (``mre_table_cmd``)          8     ``u_applied_gate``   ``token_taken || (busy && !all_applied) || core_rst``
+``staged`` (``mre_table_cmd``)           4     ``u_staged_gate``    ``staged_clear || staged_set || core_rst``
+``reg_ack``, ``reg_rdata``               33    ``u_ack_gate``       ``ack_load || reg_rst``
+``hold_*`` (``mre_reg_port``)            49    ``u_hold_gate``      ``launch`` (the bank has no reset)
+======================================== ===== ==================== =====================================================
+
+``applied`` keeps its value in the cycle in which the last slice reports, so
+its gate stays shut then. A staging write loads all four ``staged`` flops and
+sets only the written word's bit, which gives the bank one enable. The
+project's clock-gating check (``scripts/check_clock_gating.py``), run by
+``make checks-power`` with ``GATED_MEMORIES=1`` and ``GATED_BANKS=1``, fails on
+an SRAM clock pin outside a gate and on a flop of such a bank on an ungated
+branch. Its damaged input (``check-clock-gating-memory-bad``) moves the low
+group macro's clock pin back onto the ungated tree, and the check must fail.
+
+Goals
+~~~~~
+
+============================================== =============== ===============================
+Figure of revision D                           Goal            Derived from
+============================================== =============== ===============================
+Workload power, slice (``power_mw``)           at most 28.0 mW revision C's 46.6 mW less 40%
+Workload power, block (top's ``power_mw``)     at most 228 mW  8 x 28 mW and 4 mW of top logic
+Macro clock pins behind a gate                 64 of 64
+Ungated flops in enable banks of four or more  none
+Timing, port skew, IR drop, clock slew         as released
+SLVT, scan, latency, throughput                as released
+Outline, pins and pin order, both levels       revision A's
+Spare groups, slice and top                    as the spare    the spare base's stage and grid
+                                               base
+============================================== =============== ===============================
+
+The power goals stand in the locked limits of both levels, and the sign-off
+measures the power on the workload and window of revision C (run ``r05``). With
+the memory gates opened exactly on access we expect 46.6 - 20.7 = 25.9 mW a
+slice, which leaves 2.1 mW for the new gates and output stages, whose clock
+pins toggle on every edge. The estimate takes no credit for the register
+gates. The top's own logic drew 3.2 mW in run ``r05`` (376.04 mW less 372.81 mW
+in its slices), so the block comes to about 8 x 25.9 + 3.2 = 210 mW against
+228 mW.
