@@ -40,8 +40,8 @@ POWER_SLICE_CLOCK_ARRIVAL := SS 274.0 TT 203.7 FF 164.4
 POWER_SPARE_CTRL_FLOPS := u_regs.enable?_* u_regs.discard?_* u_regs.prune?_* u_regs.keep_ports?_*
 
 # Groups that the spare stage places at each level. The slice's CTRL centre
-# stands 22 um from a grid point that the spare base's covered, so that point
-# takes a group of its own.
+# stands 22 um from the grid point at (29.2, 133.4), which the spare base's
+# centre kept free, so that point takes a group of its own.
 POWER_GROUP_COUNTS := SPARE_GROUPS_SLICE=19 SPARE_GROUPS_TOP=19
 
 # Both levels by the released scripts with the spare stage, and the slice's
@@ -116,7 +116,10 @@ clean-power:
 # revision A to copy pins from, so this slice places its own, in a folder of
 # its own.
 POWER_CI_VARS = $(POWER_VARS) SLICE_PINS_DEF= SLICE_OUT=build/ci_power/slice
-POWER_CI_CHECKS = $(POWER_CI_VARS) $(POWER_GROUP_COUNTS) CHECKS_OUT=build/checks/ci_power SLICE_STAGE=3_place \
+# Placed with pins of its own, CI's slice has its CTRL centre 13.6 um from the
+# grid point at (68.2, 133.4), under the 15 um that keeps a grid group away
+# from it, so it takes 18 groups.
+POWER_CI_CHECKS = $(POWER_CI_VARS) SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=19 CHECKS_OUT=build/checks/ci_power SLICE_STAGE=3_place \
 	GATED_MEMORIES=1 GATED_BANKS=1
 
 .PHONY: ci-power
