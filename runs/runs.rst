@@ -114,4 +114,16 @@ r05    46192cc   release 1.2: ten      +12.0     0          +0.2      n/a       
                  --release, all
                  SIGNOFF PASS; worst
                  of the ten
+d01    4de1b91   revision D trial      +16.0     0          n/a       0          0      n/a          ``d01_revision_d``
+                 slice, memory gates
+                 only, routed (flow
+                 timing)
+d02    0cb8fac   revision D slice,     +15.9     0          +20.2     0          0      2,485        ``d01_revision_d``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 25.13 mW
+d03    cf48534   revision D top,       +53.9     0          +1.8      n/a        0      1,273 top    ``d01_revision_d``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 204.27 mW
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

@@ -185,6 +185,26 @@ mre_top_metal,setup_slack_ns,0.023849
 mre_top_metal,synth_cells,2458
 mre_top_metal,timed_endpoints,7736
 mre_top_metal,wire_length_um,285204
+mre_top_power,bench_intake_per_kcycle,1000
+mre_top_power,bench_lag4_intake_per_kcycle,500
+mre_top_power,bench_lane_copies_per_kcycle,1000
+mre_top_power,bench_latency_cycles,12
+mre_top_power,bench_prune_intake_per_kcycle,1000
+mre_top_power,bench_prune_latency_cycles,12
+mre_top_power,bench_prune_stopped_intake_per_kcycle,1000
+mre_top_power,cell_area_um2,1273.05
+mre_top_power,core_area_um2,212363
+mre_top_power,die_area_um2,212804
+mre_top_power,excepted_endpoints,384
+mre_top_power,exceptions,12
+mre_top_power,hold_slack_ns,0.001796
+mre_top_power,max_delays_ns,1
+mre_top_power,period_ns,1
+mre_top_power,power_mw,204.273
+mre_top_power,setup_slack_ns,0.05393
+mre_top_power,synth_cells,2309
+mre_top_power,timed_endpoints,7750
+mre_top_power,wire_length_um,294182
 mre_top_spare,bench_intake_per_kcycle,1000
 mre_top_spare,bench_lag4_intake_per_kcycle,500
 mre_top_spare,bench_lane_copies_per_kcycle,1000
