@@ -215,12 +215,13 @@ block 171.8 mW less. Of the slice's 23.86 mW in its memories, 22.0 mW is the
 specification's fixed memory power that the sign-off adds for every macro,
 1.03 mW their leakage, and 0.83 mW their clock pins, down from 21.5 mW.
 
-After the records, the slice's sign-off with ``--release`` in the same build
-passed too:
+After the records, both sign-offs with ``--release`` in the same build, each
+on the same layout and compared with its record, passed too:
 
 ::
 
     SIGNOFF PASS mre_slice_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre_top_power: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``make handoff-power`` then wrote ``build/handoff/rev_d``; its slice and top
 GDS carry the sha256 that the two sign-off reports recorded.
