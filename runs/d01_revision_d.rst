@@ -228,3 +228,19 @@ GDS carry the sha256 that the two sign-off reports recorded.
 
 Not done in these runs: the release run of all twelve configurations from a
 clean checkout (release 1.3).
+
+v01: the released layouts and revision D from a clean clone
+-----------------------------------------------------------
+
+Before release 1.3, a clean clone of commit ``083ad5a`` with an empty
+``build/`` laid out every configuration without signing any off (``make -k
+-j3 top-layout gds-eco-top gds-top-1100 gds-top-spare gds-metal-top
+gds-top-power``, 9 min 4 s). One attempt of revision A's top floorplan in that
+command line started before the slice's views were written and stopped; a
+later sub-make built it. ``make signoff`` orders these steps and was not used
+here. Compared without the DEF writer's version line, the ten DEFs of release
+1.2 equal run ``r05``'s (revision A's slice and top, revision B's slice and
+top, the 1.1 GHz grade's slice and top, the spare base's slice and top,
+revision C's slice and top), and revision D's slice and top equal the layouts
+that runs ``d02`` and ``d03`` signed off.
+

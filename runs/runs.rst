@@ -126,4 +126,8 @@ d03    cf48534   revision D top,       +53.9     0          +1.8      n/a       
                  whole sign-off
                  (SIGNOFF PASS,
                  --record), 204.27 mW
+v01    083ad5a   all twelve layouts,   n/a       n/a        n/a       n/a        n/a    n/a          ``d01_revision_d``
+                 clean clone, no
+                 sign-off; DEFs equal
+                 r05's and d02/d03's
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
