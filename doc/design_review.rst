@@ -770,9 +770,9 @@ IR drop, latency, throughput and the chains consistent.
      - ``d01``: macro pins at 274 to 349 ps (SS) and 166 to 206 ps (FF)
        against the spare base's 328 to 333 ps and 202 to 206 ps, 609 hold
        buffers at the macro inputs against 1,744; ``d02``: 288 to 351 ps and
-       168 to 202 ps, 884 hold buffers. Release 1.3's comparison of
-       the released configurations' DEFs with release 1.2's, to come from the
-       release run.
+       168 to 202 ps, 884 hold buffers. Release 1.3 (``r06``, commit
+       fa62187) built the ten configurations of release 1.2 again with the
+       default step, and their DEFs equal release 1.2's.
 
 The draft allowed a wider, earlier enable where a gate's enable came late. It
 was not needed, because the gate's enable is the macro's ``ce_in`` and the

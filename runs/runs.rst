@@ -130,4 +130,9 @@ v01    083ad5a   all twelve layouts,   n/a       n/a        n/a       n/a       
                  clean clone, no
                  sign-off; DEFs equal
                  r05's and d02/d03's
+r06    fa62187   release 1.3: twelve   +12.0     0          +0.2      n/a        0      n/a          ``r06_release``
+                 configurations,
+                 --release, all
+                 SIGNOFF PASS; worst
+                 of the twelve
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================
