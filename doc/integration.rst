@@ -174,7 +174,11 @@ are 1, both clocks run at 100 MHz, the tester drives the resets straight from
 ``rst_n`` and ``reg_rst_n``, and chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` (18 chains, chain 1 on ``reg_clk`` and the rest on ``clk``).
 Both resets are asynchronous and active low, and each must be held for at
-least 30 ns (Mosbach-MRE interface, section Resets).
+least 30 ns (Mosbach-MRE interface, section Resets). In revisions A to D the
+memories are clocked in shift cycles with addresses, write enables and data
+from shifting flops, so their contents are lost in a scan test and the tables
+must be written again before functional use (Mosbach-MRE interface, section
+Ports of ``mre_top``).
 
 Port budgets
 ------------

@@ -144,6 +144,14 @@ test enable of every clock gate. Chain ``k`` runs from ``scan_in[k]`` to
 ``reg_clk`` flops, and chains ``2+2s`` and ``3+2s`` those of slice ``s``.
 In the RTL, before scan insertion, ``scan_out`` is 0.
 
+The SRAM contents are not kept through scan shift in revisions A to D. In
+revisions A to C every macro clock pin takes the core clock, and in revision D
+each memory's clock gate ties its test enable low and takes the wrapper's
+enable, which shifting flops drive. A macro is therefore clocked, and can be
+written, in shift cycles, so software must load the tables again after a scan
+test. The three-lane derivative holds every memory gate closed while
+``scan_en`` is 1 (section Three-lane derivative).
+
 Throughput
 ----------
 

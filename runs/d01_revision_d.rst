@@ -112,6 +112,27 @@ Clock slew (own check, every tree pin)       pass at SS, TT and FF
 Scan, reset, SLVT (own checks)               pass
 ============================================ ===========================
 
+The slice's worst setup path at SS in the sign-off (``timing/func/SS/setup.rpt``
+of ``mre_slice_power``, the same in r06) runs from ``cpy_ready[1]`` to the
+enable of the group FIFO's slot gate ``u_fifo.g_slot[3].u_gate.u_icg``, +15.9 ps.
+The next two end at the gates of the output register (``g_out[0]``, +16.7 ps)
+and of slot 4 (+18.9 ps). ``cpy_ready`` decides in the same cycle whether the
+head group moves on, so it reaches the enables of the FIFO's register gates,
+and a gate's enable is checked against the gate's own clock. That clock comes
+off the tree at 156.6 ps at SS, one leaf level above the registers, while the
+port budget is referred to the port registers' clock at 296.5 ps, so the gate
+gives up about 140 ps against a register endpoint, less the ICG's smaller
+setup time. In the spare base the same input ended at the register
+``u_fifo.count[2]`` (+34.2 ps) and the worst path was ``spn_valid`` into the
+queue's entry gate (+31.0 ps); in revision A it was ``spn_valid`` into
+``u_queue.occupancy[3]`` (+31.6 ps). The slack can be won back by clocking
+the FIFO's slot and output gates from a later tree level, so that their clock
+arrives close to the registers' (the clock tree step then balances the gate
+and not its registers), or by leaving these six banks (the five slots and
+the output registers) on enable flops instead of gates, at the cost of their
+share of the clock power. Revision D's layout stays as
+released.
+
 The sign-off's mutant run left three survivors: 15 (``s1_lag``'s reset value,
 the survivor of revisions A and C), 12 (the high group macro's gate enable
 stuck at 1) and 104 (the walker's ``g_advance`` stuck at 1 in ``list_read``).
