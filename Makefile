@@ -36,6 +36,8 @@ include flow/slice.mk
 -include flow/metal_bench.mk
 -include flow/power.mk
 -include flow/power_bench.mk
+-include flow/l3.mk
+-include flow/l3_bench.mk
 
 -include scripts/checks.mk
 

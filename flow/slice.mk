@@ -15,7 +15,13 @@ SLICE_MACRO_CLOCKS ?= leaf
 SLICE_SPARE_SCRIPTS := $(if $(SLICE_SPARES),flow/common/spares.tcl flow/slice/spares.tcl)
 # Patterns of the CTRL flops whose centre takes two spare groups (empty keeps the stage's own)
 SLICE_SPARE_CTRL_FLOPS ?=
-SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+# 1 keeps every port's own net out of repair after the clock tree, so that no port loses its buffer
+SLICE_KEEP_PORT_BUFFERS ?=
+# The floorplan: the lane row of the released slices, or columns for the three-lane derivative
+SLICE_FLOORPLAN ?= rows
+SLICE_FLOORPLAN_SCRIPT := $(if $(filter columns,$(SLICE_FLOORPLAN)),flow/slice/floorplan_columns.tcl,flow/slice/floorplan.tcl)
+SLICE_FLOORPLAN_SCRIPTS := $(SLICE_FLOORPLAN_SCRIPT) \
+	$(addprefix flow/slice/,$(if $(filter columns,$(SLICE_FLOORPLAN)),columns.tcl pins_columns.tcl,macros.tcl pins.tcl) pdn.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl) \
 	$(addprefix flow/common/,read_libraries.tcl checks.tcl scan_stitch.tcl)
@@ -23,7 +29,7 @@ SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES) \
-	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)"
+	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)" KEEP_PORT_BUFFERS=$(SLICE_KEEP_PORT_BUFFERS)
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -53,7 +59,7 @@ $(SLICE_OUT)/1_synth.v: $(SLICE_OUT)/stamps/synth
 # Floorplan, pins, grid and scan swap
 $(SLICE_OUT)/2_floorplan.odb: $(SLICE_OUT)/stamps/floorplan
 	@mkdir -p $(SLICE_OUT)/logs
-	$(slice_env) $(call pnr,flow/slice/floorplan.tcl) 2>&1 | tee $(SLICE_OUT)/logs/2_floorplan.log
+	$(slice_env) $(call pnr,$(SLICE_FLOORPLAN_SCRIPT)) 2>&1 | tee $(SLICE_OUT)/logs/2_floorplan.log
 
 # Placement, scan stitching and reports
 $(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/stamps/place

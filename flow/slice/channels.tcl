@@ -71,7 +71,7 @@ proc report_channel_guides {guide_name report_name} {
 
   set congestion_file [open $report_name w]
   puts $congestion_file "lane layer tracks_per_edge edges mean_usage_pct max_usage_pct edges_over_100"
-  foreach channel $channels lane {0 1} {
+  foreach channel $channels lane [lsearch -all $channels *] {
     lassign $channel cx0 cy0 cx1 cy1
     foreach layer_name {M2 M3 M4 M5 M6} {
       set tracks [expr {double($gcell) / [[$tech findLayer $layer_name] getPitch]}]
@@ -136,7 +136,7 @@ proc report_channel_wires {def_name report_name} {
     if {$y1 eq "*"} {
       set y1 $y0
     }
-    foreach channel $channels lane {0 1} {
+    foreach channel $channels lane [lsearch -all $channels *] {
       lassign $channel cx0 cy0 cx1 cy1
       if {$x0 == $x1 && $x0 >= $cx0 && $x0 <= $cx1} {
         set inside [expr {min(max($y0, $y1), $cy1) - max(min($y0, $y1), $cy0)}]
@@ -155,7 +155,7 @@ proc report_channel_wires {def_name report_name} {
   set congestion_file [open $report_name w]
   puts $congestion_file "lane layer wire_um track_um usage_pct"
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach channel $channels lane {0 1} {
+  foreach channel $channels lane [lsearch -all $channels *] {
     lassign $channel cx0 cy0 cx1 cy1
     foreach layer_name $layers {
       set layer [$tech findLayer $layer_name]

@@ -18,6 +18,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $repair_dont_use
 
+# Port buffers
+# Repair may take out a buffer that placement's rebuffering put on a port's
+# net. The three-lane slice lost the one on cpy_ready[0] that way, so its
+# flow keeps every port's own net as it stands.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) == 1} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets [get_full_name $port]]
+  }
+}
+
 # Memory clock pins
 # Revision D gates each memory's clock, and its gates take a step of their own.
 set macro_clock_step [expr {[info exists ::env(MACRO_CLOCKS)] && $::env(MACRO_CLOCKS) ne "" ? $::env(MACRO_CLOCKS) : "leaf"}]

@@ -20,6 +20,16 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $repair_dont_use
 
+# Port buffers
+# Repair may take out a buffer that placement's rebuffering put on a port's
+# net. The three-lane slice lost the one on cpy_ready[0] that way, so its
+# flow keeps every port's own net as it stands.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) == 1} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets [get_full_name $port]]
+  }
+}
+
 # Global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustment {

@@ -24,7 +24,8 @@ if {[info exists ::env(SPARE_CTRL_FLOPS)] && $::env(SPARE_CTRL_FLOPS) ne ""} {
 }
 lassign [spare_centre $ctrl_patterns] ctrl_x ctrl_y
 set targets [list spare_ctrl0 $ctrl_x $ctrl_y spare_ctrl1 $ctrl_x $ctrl_y]
-for {set lane 0} {$lane < 2} {incr lane} {
+set lanes [llength [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] {*g_lane*.u_lane.u_member.u_macro}]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_name "g_lane\\\[$lane\\\].u_lane"
   set pick_flops [lmap flop {s3_valid s3_lag s3_fire s3_entry_own copy_emit} {string cat $lane_name . $flop *}]
   lassign [spare_centre $pick_flops] lane_x lane_y

@@ -94,6 +94,10 @@ proc drive {inst loads} {
 }
 
 set trunk_y [expr {round([iterm_y [lindex $slice_pins 0]] + $trunk_offset * $dbu)}]
+# The trunk stands on an even row, whose cells face R0. On an odd row, as
+# the three-lane slice's height gave, every trunk cell failed the row check.
+set trunk_row_pair [expr {2 * [[[ord::get_db] findMaster $trunk_cell] getHeight]}]
+set trunk_y [expr {round($trunk_y / double($trunk_row_pair)) * $trunk_row_pair}]
 set pair_buffers {}
 for {set pair 0} {$pair < $slice_count / 2} {incr pair} {
   set pins [lrange $slice_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
@@ -146,6 +150,41 @@ proc clear_of_bands {x width} {
   return $x
 }
 
+# Centre x of a cell of the given width on the trunk's row moved clear of the
+# trunk's cells and the fixed cells there. With the three-lane slice's pitch, a repeater
+# fell on a pair buffer and another on a tap cell.
+proc clear_of_fixed {x width} {
+  global trunk_y dbu
+  set blocked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} && ![string match clk_trunk* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $trunk_y && [$box yMax] > $trunk_y} {
+      lappend blocked [list [$box xMin] [$box xMax]]
+    }
+  }
+  set half [expr {$width / 2}]
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    set moved 0
+    foreach span $blocked {
+      lassign $span x0 x1
+      if {$x + $half > $x0 && $x - $half < $x1} {
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 - $half : $x1 + $half}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      return $x
+    }
+  }
+  fail_flow "no free place on the trunk's row near [expr {$x / double($dbu)}] um"
+}
+
 proc repeat_trunk {driver} {
   global trunk_y trunk_repeat_distance dbu trunk_repeaters trunk_cell
   set net [[$driver findITerm Y] getNet]
@@ -160,6 +199,7 @@ proc repeat_trunk {driver} {
     for {set step 1} {$step <= $count} {incr step} {
       set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($count + 1)}]
       set x [clear_of_bands $x [[[ord::get_db] findMaster $trunk_cell] getWidth]]
+      set x [clear_of_fixed $x [[[ord::get_db] findMaster $trunk_cell] getWidth]]
       set repeater [trunk_buffer "[$driver getName]_repeat_[[$load getInst] getName]_$step" $x $trunk_y]
       [$repeater findITerm A] connect $upstream
       set upstream [odb::dbNet_create [ord::get_db_block] "[$repeater getName]_out"]
