@@ -30,7 +30,7 @@ $(L3_OUT)/stamps/sources: $(POWER_OUT)/stamps/sources FORCE
 
 # Mean clock arrival at the derivative's slice port registers by corner, in
 # ps, from its sign-off run; the top's trunk is balanced on it
-L3_SLICE_CLOCK_ARRIVAL := SS 302.5 TT 226.9 FF 184.5
+L3_SLICE_CLOCK_ARRIVAL := SS 258.1 TT 191.9 FF 155.1
 
 L3_SPARE_CTRL_FLOPS := $(POWER_SPARE_CTRL_FLOPS)
 

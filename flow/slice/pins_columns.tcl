@@ -13,9 +13,17 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set south_pins [concat $south_pins $pins]
 }
 
+# Scan pins at the west end of the north edge
+# The top's scan ports are on its west edge, and the chains are stitched only
+# after placement, so place_pins would put these unconnected pins anywhere.
+# At the east end, the top's route from the west edge to the last slice's
+# chain missed setup by 31 ps in functional mode.
+set scan_pins [get_ports {scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $scan_pins -region top:0-$column_scan_span
+
 set north_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {[lsearch $south_pins $port] < 0} {
+  if {[lsearch $south_pins $port] < 0 && [lsearch $scan_pins $port] < 0} {
     lappend north_pins $port
   }
 }

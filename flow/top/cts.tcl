@@ -151,8 +151,9 @@ proc clear_of_bands {x width} {
 }
 
 # Centre x of a cell of the given width on the trunk's row moved clear of the
-# trunk's cells and the fixed cells there. With the three-lane slice's pitch, a repeater
-# fell on a pair buffer and another on a tap cell.
+# fixed cells there and of the trunk buffers, which are fixed later. With the
+# three-lane slice's pitch, a repeater fell on a pair buffer and another on a
+# tap cell. The pin buffers stay free to move, as legalization moves them.
 proc clear_of_fixed {x width} {
   global trunk_y dbu
   set blocked {}
@@ -160,7 +161,9 @@ proc clear_of_fixed {x width} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} && ![string match clk_trunk* [$inst getName]]} {
+    set name [$inst getName]
+    set trunk [expr {[string match clk_trunk* $name] && ![string match *_pin* $name]}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} && !$trunk} {
       continue
     }
     set box [$inst getBBox]
