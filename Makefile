@@ -40,6 +40,7 @@ include flow/slice.mk
 -include flow/l3_bench.mk
 
 -include scripts/checks.mk
+-include scripts/l3_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
@@ -72,7 +73,8 @@ early: ci-layout
 	$(SIGNOFF) run signoff/mre_top.toml --early $(TOP_OUT)/3_place.def --out $(SIGNOFF_OUT)/early_top
 
 # What every change must pass; the sign-off runs and the layout go side by side
-ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad review-b-bad ci-spare ci-metal review-c-bad ci-power macro-duty-check macro-duty-bad
+ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad review-b-bad ci-spare ci-metal review-c-bad ci-power macro-duty-check macro-duty-bad \
+	ci-l3
 	$(MAKE) ci-checks
 	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
 	$(MAKE) -f scripts/checks.mk check-clock-gating check-clock-gating-bad LEVEL=slice
@@ -89,7 +91,7 @@ REV_B_CHECKS := CHECKS_OUT=build/checks/rev_b SLICE_DEF=build/eco/slice/6_final.
 	IR_SLICE_REPORT=$(SIGNOFF_OUT)/mre_slice_eco/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/mre_top_eco/report.json
 
 .PHONY: signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks-rev-a checks-rev-b top-layout
-signoff: checks-rev-a checks-rev-b checks-1100 checks-spare checks-metal checks-power
+signoff: checks-rev-a checks-rev-b checks-1100 checks-spare checks-metal checks-power checks-l3
 	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null || true); \
 	if [ -n "$$failed" ]; then echo "sign-off runs that did not pass: $$failed"; exit 1; fi
 

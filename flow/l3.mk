@@ -30,7 +30,7 @@ $(L3_OUT)/stamps/sources: $(POWER_OUT)/stamps/sources FORCE
 
 # Mean clock arrival at the derivative's slice port registers by corner, in
 # ps, from its sign-off run; the top's trunk is balanced on it
-L3_SLICE_CLOCK_ARRIVAL := SS 258.1 TT 191.9 FF 155.1
+L3_SLICE_CLOCK_ARRIVAL := SS 310.7 TT 227.6 FF 180.8
 
 L3_SPARE_CTRL_FLOPS := $(POWER_SPARE_CTRL_FLOPS)
 
@@ -38,7 +38,7 @@ L3_SPARE_CTRL_FLOPS := $(POWER_SPARE_CTRL_FLOPS)
 # memory clock step, in the column floorplan, with pins of their own
 L3_VARS := MRE_PERIOD=1000 SLICE_OUT=$(L3_SLICE_OUT) TOP_OUT=$(L3_TOP_OUT) \
 	"SLICE_RTL=$(L3_SLICE_RTL)" "TOP_RTL=$(L3_TOP_RTL)" SLICE_SPARES=1 TOP_SPARES=1 \
-	SLICE_MACRO_CLOCKS=gated SLICE_FLOORPLAN=columns SLICE_KEEP_PORT_BUFFERS=1 "TOP_SLICE_CLOCK_ARRIVAL=$(L3_SLICE_CLOCK_ARRIVAL)" \
+	SLICE_MACRO_CLOCKS=gated SLICE_FLOORPLAN=columns SLICE_KEEP_PORT_BUFFERS=1 SLICE_SPARE_PICK_REACH=15 "TOP_SLICE_CLOCK_ARRIVAL=$(L3_SLICE_CLOCK_ARRIVAL)" \
 	"SLICE_SPARE_CTRL_FLOPS=$(L3_SPARE_CTRL_FLOPS)" \
 	TOP_SLICE_VIEWS=$(L3_SLICE_OUT)/views TOP_SLICE_GDS=$(L3_SLICE_OUT)/6_final.gds \
 	SLICE_PINS_DEF= TOP_PINS_DEF=
@@ -57,7 +57,11 @@ cts-slice-l3: l3-sources
 
 gds-slice-l3: l3-sources
 	$(MAKE) $(L3_VARS) gds-slice final-slice
-	$(MAKE) $(L3_SLICE_OUT)/6_final_spares.png $(L3_SLICE_OUT)/6_final_gates.png
+	$(MAKE) $(L3_SLICE_OUT)/6_final_spares.png $(L3_SLICE_OUT)/6_final_gates.png $(L3_SLICE_OUT)/6_final_columns.png
+
+# The routed slice with its macro columns and lane spans marked
+$(L3_SLICE_OUT)/6_final_columns.png: $(L3_SLICE_OUT)/6_final.png flow/slice/mark_columns.py
+	$(PYTHON_EXE) flow/slice/mark_columns.py $(L3_SLICE_OUT)/6_final.def $< $@
 
 $(L3_SLICE_OUT)/6_final_spares.png: $(L3_SLICE_OUT)/6_final.png $(L3_SLICE_OUT)/3_spares.rpt flow/slice/mark_spares.py
 	$(PYTHON_EXE) flow/slice/mark_spares.py $(L3_SLICE_OUT)/3_spares.rpt $(L3_SLICE_OUT)/6_final.def $< $@
@@ -90,3 +94,21 @@ handoff: handoff-l3
 handoff-l3: gds-top-l3
 	$(MAKE) $(L3_VARS) HANDOFF_A=build/handoff/l3 HANDOFF_WORK=build/handoff/work_l3 \
 		HANDOFF_A_TITLE="three-lane derivative (revision D at three copy lanes a slice)" handoff-rev-a
+
+# In CI: the derivative's locked limits and design, revision C's bench with the
+# derivative's patch at three lanes, the macro duty check's damaged inputs, and
+# its slice through placement in a folder of its own with the floorplan and
+# clock-gating checks and the damaged inputs of a copy pin outside its lane's
+# span, a spare group removed and a memory clock pin off its gate
+L3_CI_VARS = $(L3_VARS) SLICE_OUT=build/ci_l3/slice
+L3_CI_CHECKS = $(L3_CI_VARS) $(L3_GROUP_COUNTS) CHECKS_OUT=build/checks/ci_l3 SLICE_STAGE=3_place COPY_LANES=3 \
+	GATED_MEMORIES=1 GATED_BANKS=1 MEMORY_PINS_SLICE=10
+
+.PHONY: ci-l3
+ci-l3: l3-sources
+	$(SIGNOFF) run signoff/mre_slice_l3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_l3
+	$(SIGNOFF) run signoff/mre_top_l3.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_l3
+	$(MAKE) macro-duty-l3-bad
+	$(MAKE) $(L3_CI_VARS) place-slice
+	$(MAKE) -f scripts/checks.mk check-floorplan check-floorplan-lanes-bad check-spares-bad check-clock-gating \
+		check-clock-gating-memory-bad LEVEL=slice $(L3_CI_CHECKS)

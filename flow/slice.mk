@@ -15,6 +15,8 @@ SLICE_MACRO_CLOCKS ?= leaf
 SLICE_SPARE_SCRIPTS := $(if $(SLICE_SPARES),flow/common/spares.tcl flow/slice/spares.tcl)
 # Patterns of the CTRL flops whose centre takes two spare groups (empty keeps the stage's own)
 SLICE_SPARE_CTRL_FLOPS ?=
+# A member-pick flop farther than this from its lane's spare group, in um, takes a group of its own (empty: none)
+SLICE_SPARE_PICK_REACH ?=
 # 1 keeps every port's own net out of repair after the clock tree, so that no port loses its buffer
 SLICE_KEEP_PORT_BUFFERS ?=
 # The floorplan: the lane row of the released slices, or columns for the three-lane derivative
@@ -29,7 +31,8 @@ SLICE_PLACE_SCRIPTS := $(addprefix flow/slice/,place.tcl report.tcl channels.tcl
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DESIGN=mre_slice \
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES) \
-	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)" KEEP_PORT_BUFFERS=$(SLICE_KEEP_PORT_BUFFERS)
+	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)" KEEP_PORT_BUFFERS=$(SLICE_KEEP_PORT_BUFFERS) \
+	SPARE_PICK_REACH=$(SLICE_SPARE_PICK_REACH)
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -46,7 +49,7 @@ $(SLICE_OUT)/stamps/floorplan: $(SLICE_OUT)/1_synth.v FORCE
 	$(call content_stamp,$(SLICE_OUT)/1_synth.v $(SLICE_OUT)/1_synth.fixed_flops $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_FLOORPLAN_SCRIPTS) $(SLICE_PINS_DEF) $(if $(SLICE_PINS_DEF),flow/common/pins_from.tcl),$(THREADS) $(MRE_PERIOD))
 
 $(SLICE_OUT)/stamps/place: $(SLICE_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS) $(SLICE_SPARE_SCRIPTS),$(THREADS) $(MRE_PERIOD)$(if $(SLICE_SPARES), spares)$(if $(SLICE_SPARE_CTRL_FLOPS), $(SLICE_SPARE_CTRL_FLOPS)))
+	$(call content_stamp,$(SLICE_OUT)/2_floorplan.def $(SLICE_SDC) $(SLICE_SDC_SOURCED) $(SLICE_SETTINGS) $(SLICE_PLACE_SCRIPTS) $(SLICE_SPARE_SCRIPTS),$(THREADS) $(MRE_PERIOD)$(if $(SLICE_SPARES), spares)$(if $(SLICE_SPARE_CTRL_FLOPS), $(SLICE_SPARE_CTRL_FLOPS))$(if $(SLICE_SPARE_PICK_REACH), reach $(SLICE_SPARE_PICK_REACH)))
 
 # Synthesis
 $(SLICE_OUT)/1_synth.v: $(SLICE_OUT)/stamps/synth

@@ -394,6 +394,8 @@ def main():
                         help="least gated share of the level, or of the block when --slice is given")
     parser.add_argument("--gated-memories", action="store_true",
                         help="fail unless every SRAM clock pin of the level, or of the block, is behind a clock gate")
+    parser.add_argument("--memory-pins", type=int,
+                        help="SRAM clock pins that the level, or the block, must hold")
     parser.add_argument("--gated-banks", action="store_true",
                         help="fail when a flop of a bank of four or more with a load enable is on an ungated branch")
     parser.add_argument("--report", help="file that gets a copy of the report")
@@ -551,6 +553,8 @@ def main():
             where = " in each slice" if slice_layout is not None else ""
             failures.append(f"SRAM clock pins behind a gate {memories_gated} of {memory_pins}, "
                             f"ungated{where}: {' '.join(ungated_memories)}")
+    if args.memory_pins is not None and memory_pins != args.memory_pins:
+        failures.append(f"the {share_of} holds {memory_pins} SRAM clock pins, expected {args.memory_pins}")
     if args.gated_banks and large_bank_flops:
         shown = ", ".join(large_banks[:10]) + (f" and {len(large_banks) - 10} more" if len(large_banks) > 10 else "")
         failures.append(f"{plural(large_bank_flops, 'flop')} with a load enable in banks of four or more "

@@ -10,13 +10,19 @@ import sys
 from layout_db import (Def, LayoutError, footprint, overlap, platform_lefs, read_lef, read_settings,
                        synchronizer_instances)
 
-LANES = 2
 LANE_BITS = 52
 SLICES = 8
 EDGE_TOLERANCE = 1.0
 MIN_SLICE_UTILIZATION = 45.0
 MAX_CHANNEL = 12.0
 TOP_LAYER = {"slice": "M6", "top": "M7"}
+
+# Floorplan by lane count. Two lanes stand in one row above the output strip.
+# Three lanes put the LAG-member and DF macros in columns of their own beside
+# the group and list column, and each lane takes a third of the south edge.
+PLANS = {2: "rows", 3: "columns"}
+START_UTILIZATION = 52.0
+WEST_COLUMN = ("group_high", "group_low", "list_odd", "list_even")
 
 failures = []
 
@@ -44,7 +50,7 @@ def signal_pins(layout):
 
 
 # Outline and utilization
-def check_slice_outline(layout, macros, settings):
+def check_slice_outline(layout, macros, settings, plan):
     x0, y0, x1, y1 = layout.core()
     core_area = (x1 - x0) * (y1 - y0)
     used = 0.0
@@ -56,6 +62,9 @@ def check_slice_outline(layout, macros, settings):
     print(f"slice core {x1 - x0:.3f} x {y1 - y0:.3f} um, utilization {utilization:.1f}%")
     if utilization < MIN_SLICE_UTILIZATION:
         fail(f"slice utilization {utilization:.1f}% is below {MIN_SLICE_UTILIZATION:.0f}%")
+    if plan == "columns":
+        check_slice_start(layout, macros, x1 - x0, y1 - y0)
+        return
 
     large = macros["fakeram_256x128"]
     small = macros["fakeram_256x64"]
@@ -75,12 +84,36 @@ def check_outline_report(layout, measured):
     path = os.path.join(os.path.dirname(layout.path), "outline.rpt")
     if not os.path.exists(path):
         fail(f"{path} is missing")
-        return
+        return {}
     with open(path) as text:
         planned = dict(line.split() for line in text if len(line.split()) == 2)
     for key, value in measured.items():
         if key not in planned or abs(float(planned[key]) - value) > 0.001:
             fail(f"{key} is {value:.3f}, the floorplan step planned {planned.get(key, 'nothing')}")
+    return planned
+
+
+# Utilization at the start, from the synthesized cells and the macros over the
+# core that the floorplan step chose. The macro area must be this layout's.
+def check_slice_start(layout, macros, width, height):
+    planned = check_outline_report(layout, {"core_width_um": width, "core_height_um": height})
+    if not planned:
+        return
+    try:
+        cells = float(planned["cell_area_um2"])
+        memories = float(planned["macro_area_um2"])
+    except (KeyError, ValueError):
+        fail("outline.rpt gives no cell_area_um2 or macro_area_um2")
+        return
+    blocks = sum(macros[c.master].width * macros[c.master].height for c in layout.components.values()
+                 if macros[c.master].kind.startswith("BLOCK"))
+    if abs(blocks - memories) > 0.1:
+        fail(f"outline.rpt counts {memories:.1f} um2 of macros, the layout holds {blocks:.1f} um2")
+    start = 100.0 * (cells + memories) / (width * height)
+    print(f"slice start: {cells:.1f} um2 of cells and {memories:.1f} um2 of macros in {width * height:.0f} um2, "
+          f"utilization {start:.2f}%")
+    if start < START_UTILIZATION - 0.005:
+        fail(f"slice utilization at the start {start:.2f}% is below {START_UTILIZATION:.0f}%")
 
 
 def check_top_outline(layout, macros, settings):
@@ -139,13 +172,60 @@ def table_macros(layout, macros, pattern):
     return sorted(found, key=lambda c: c.name)
 
 
-def check_slice_pins(layout, macros, settings):
-    lanes = table_macros(layout, macros, settings["member_pattern"])
+# Lanes of a level: the slice's pairs of LAG-member and DF macros, and at the
+# top its copy ports over the slices
+def lanes_of_slice(layout, macros, settings, expected):
+    members = table_macros(layout, macros, settings["member_pattern"])
     dfs = table_macros(layout, macros, settings["df_pattern"])
-    if len(lanes) != LANES or len(dfs) != LANES:
-        fail(f"found {len(lanes)} LAG-member and {len(dfs)} DF macros, expected {LANES} each")
-        return
-    channels = [(footprint(member, macros)[2], footprint(df, macros)[0]) for member, df in zip(lanes, dfs)]
+    ports = copy_ports(layout)
+    lanes = len(members)
+    print(f"lanes: {len(members)} LAG-member and {len(dfs)} DF macros, {ports} copy ports")
+    if len(dfs) != lanes or ports != lanes:
+        fail(f"found {len(members)} LAG-member and {len(dfs)} DF macros and {ports} copy ports, expected one each a lane")
+    return checked_lanes(lanes, expected), members, dfs
+
+
+def lanes_of_top(layout, expected):
+    ports = copy_ports(layout)
+    lanes = ports // SLICES
+    print(f"lanes: {ports} copy ports over {SLICES} slices")
+    if ports != lanes * SLICES:
+        fail(f"{ports} copy ports do not share out over {SLICES} slices")
+    return checked_lanes(lanes, expected)
+
+
+def copy_ports(layout):
+    counts = {}
+    for name in layout.pins:
+        match = re.fullmatch(r"cpy_(valid|ready|data)\[\d+\]", name)
+        if match:
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    ports = counts.get("valid", 0)
+    if counts.get("ready", 0) != ports or counts.get("data", 0) != ports * LANE_BITS:
+        fail(f"copy ports: {counts.get('valid', 0)} cpy_valid, {counts.get('ready', 0)} cpy_ready and "
+             f"{counts.get('data', 0)} cpy_data bits do not match at {LANE_BITS} bits a lane")
+    return ports
+
+
+def checked_lanes(lanes, expected):
+    if expected is not None and lanes != expected:
+        fail(f"the layout has {lanes} lanes, expected {expected}")
+    if lanes not in PLANS:
+        fail(f"no floorplan is planned for {lanes} lanes")
+        return lanes, None
+    return lanes, PLANS[lanes]
+
+
+# Each lane's copy pins lie under its channel in the row floorplan, and in its
+# third of the south edge in the column floorplan.
+def check_slice_pins(layout, macros, lanes, plan, members, dfs):
+    if plan == "rows":
+        spans = [(footprint(member, macros)[2], footprint(df, macros)[0]) for member, df in zip(members, dfs)]
+        where = "channel"
+    else:
+        x0, _, x1, _ = layout.core()
+        spans = [(x0 + lane * (x1 - x0) / lanes, x0 + (lane + 1) * (x1 - x0) / lanes) for lane in range(lanes)]
+        where = "span"
     for pin in signal_pins(layout):
         edge = edge_of(pin, layout.die)
         lane = copy_lane(pin.name)
@@ -153,11 +233,15 @@ def check_slice_pins(layout, macros, settings):
             if edge != "north":
                 fail(f"pin {pin.name} is on the {edge} side, expected north")
             continue
-        x0, x1 = channels[lane]
+        if lane >= len(spans):
+            fail(f"copy pin {pin.name} belongs to lane {lane}, beyond the layout's {lanes}")
+            continue
+        x0, x1 = spans[lane]
         if edge != "south" or not x0 <= pin.x <= x1:
-            fail(f"copy pin {pin.name} at ({pin.x}, {pin.y}) is not south under lane {lane}'s channel {x0:.2f} to {x1:.2f} um")
+            fail(f"copy pin {pin.name} at ({pin.x}, {pin.y}) is not south under lane {lane}'s {where} {x0:.2f} to {x1:.2f} um")
 
 
+# Copy port of a pin, which is also the lane within a slice
 def copy_lane(name):
     match = re.fullmatch(r"cpy_(valid|ready|data)\[(\d+)\]", name)
     if match is None:
@@ -166,8 +250,17 @@ def copy_lane(name):
     return bit // LANE_BITS if match.group(1) == "data" else bit
 
 
-def check_top_pins(layout, macros, settings):
-    slices = {c.name: footprint(c, macros) for c in layout.components.values() if c.master == settings["slice_master"]}
+# A slice mirrored about the y axis has its lanes from east to west.
+def lane_span(box, orient, lane, lanes):
+    width = box[2] - box[0]
+    if orient == "FN":
+        return box[2] - (lane + 1) * width / lanes, box[2] - lane * width / lanes
+    return box[0] + lane * width / lanes, box[0] + (lane + 1) * width / lanes
+
+
+def check_top_pins(layout, macros, settings, lanes, plan):
+    instances = {c.name: c for c in layout.components.values() if c.master == settings["slice_master"]}
+    slices = {name: footprint(c, macros) for name, c in instances.items()}
     for pin in signal_pins(layout):
         edge = edge_of(pin, layout.die)
         name = pin.name
@@ -177,10 +270,16 @@ def check_top_pins(layout, macros, settings):
             expected = "west"
         elif name.startswith("cpy_"):
             expected = "south"
-            lane = copy_lane(name)
-            box = slices.get(f"u_slice_{lane // LANES}") if lane is not None else None
+            port = copy_lane(name)
+            owner = f"u_slice_{port // lanes}" if port is not None and lanes else None
+            box = slices.get(owner)
             if box is None or not box[0] <= pin.x <= box[2]:
                 fail(f"copy pin {name} at x {pin.x} um is not in front of its slice")
+            elif plan == "columns":
+                x0, x1 = lane_span(box, instances[owner].orient, port % lanes, lanes)
+                if not x0 <= pin.x <= x1:
+                    fail(f"copy pin {name} at x {pin.x} um is not under lane {port % lanes}'s span "
+                         f"{x0:.2f} to {x1:.2f} um of {owner}")
         else:
             fail(f"pin {name} has no side in the plan")
             continue
@@ -189,7 +288,7 @@ def check_top_pins(layout, macros, settings):
 
 
 # Macro orientation
-def check_slice_orientation(layout, macros, settings):
+def check_slice_orientation(layout, macros, settings, plan):
     x0, _, x1, _ = layout.die
     middle = 0.5 * (x0 + x1)
     patterns = {kind: settings[f"{kind}_pattern"].replace("*", ".*") for kind in ("group", "list", "member", "df")}
@@ -198,7 +297,7 @@ def check_slice_orientation(layout, macros, settings):
             continue
         kind = next((k for k, p in patterns.items() if re.fullmatch(p, component.name)), None)
         if kind in ("group", "list"):
-            west = footprint(component, macros)[2] <= middle
+            west = footprint(component, macros)[2] <= middle or plan == "columns"
             expected = "FN" if west else "N"
         elif kind == "member":
             expected = "FN"
@@ -209,6 +308,39 @@ def check_slice_orientation(layout, macros, settings):
             continue
         if component.orient != expected:
             fail(f"macro {component.name} ({kind}) is {component.orient}, expected {expected}")
+
+
+# Three columns of macros, each stacked from north to south: the group and list
+# macros, the lanes' LAG-member macros and the lanes' DF macros
+def check_slice_columns(layout, macros, members, dfs):
+    west = []
+    for role in WEST_COLUMN:
+        found = [c for c in layout.components.values() if macros[c.master].kind.startswith("BLOCK") and role in c.name]
+        if len(found) != 1:
+            fail(f"found {len(found)} macros named {role}, expected one")
+            return
+        west.append(found[0])
+    core = layout.core()
+    previous = None
+    for label, column in (("west", west), ("middle", members), ("east", dfs)):
+        boxes = [footprint(c, macros) for c in column]
+        lefts = sorted({round(box[0], 3) for box in boxes})
+        if len(lefts) != 1:
+            fail(f"the {label} column's macros stand at x {', '.join(f'{x:.3f}' for x in lefts)} um, not in one column")
+        for (upper, upper_box), (lower, lower_box) in zip(zip(column, boxes), list(zip(column, boxes))[1:]):
+            if lower_box[3] > upper_box[1] + 0.001:
+                fail(f"macro {lower.name} does not stand south of {upper.name} in the {label} column")
+        for component, box in zip(column, boxes):
+            if box[0] < core[0] - 0.001 or box[1] < core[1] - 0.001 or box[2] > core[2] + 0.001 or box[3] > core[3] + 0.001:
+                fail(f"macro {component.name} reaches outside the core")
+        left = min(box[0] for box in boxes)
+        right = max(box[2] for box in boxes)
+        height = max(box[3] for box in boxes) - min(box[1] for box in boxes)
+        gap = f", {left - previous[1]:.3f} um east of the {previous[0]} column" if previous else ""
+        print(f"{label} column: {len(column)} macros at x {left:.3f} um, {height:.2f} um tall{gap}")
+        if previous and left < previous[1] + 0.001:
+            fail(f"the {label} column does not stand east of the {previous[0]} column")
+        previous = (label, right)
 
 
 def check_top_orientation(layout, macros):
@@ -530,6 +662,7 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--spare-groups", type=int, help="spare groups the layout must hold")
     parser.add_argument("--spare-max-used", type=int, default=0, help="spare cells that a change may have used")
+    parser.add_argument("--lanes", type=int, help="lanes the layout must have; the layout gives them otherwise")
     args = parser.parse_args()
 
     try:
@@ -540,14 +673,19 @@ def main():
             if component.master not in macros:
                 raise LayoutError(f"master {component.master} of {component.name} is in no LEF")
         if args.level == "slice":
-            check_slice_outline(layout, macros, settings)
+            (lanes, plan), members, dfs = lanes_of_slice(layout, macros, settings, args.lanes)
+            check_slice_outline(layout, macros, settings, plan)
             check_keepouts(layout, macros, float(settings["macro_halo"]))
-            check_slice_pins(layout, macros, settings)
-            check_slice_orientation(layout, macros, settings)
+            if plan:
+                check_slice_pins(layout, macros, lanes, plan, members, dfs)
+            check_slice_orientation(layout, macros, settings, plan)
+            if plan == "columns":
+                check_slice_columns(layout, macros, members, dfs)
         else:
+            lanes, plan = lanes_of_top(layout, args.lanes)
             check_top_outline(layout, macros, settings)
             check_keepouts(layout, macros, float(settings["slice_halo"]))
-            check_top_pins(layout, macros, settings)
+            check_top_pins(layout, macros, settings, lanes, plan)
             check_top_orientation(layout, macros)
             check_reservation(layout, settings)
         netlist, chained = check_chains(layout, macros, args.level, args.rtl)

@@ -42,6 +42,14 @@ def chains_of(def_file, chain_count, macros, slice_chains=None):
     return chains
 
 
+# SRAM clock pins of the level: each slice's macros, times the slice instances at the top
+def macro_pins(slice_def, top_def=None):
+    count = sum(1 for c in Def(slice_def).components.values() if c.master.startswith("fakeram"))
+    if top_def is not None:
+        count *= sum(1 for c in Def(top_def).components.values() if c.master == "mre_slice")
+    return count
+
+
 # The kit ships its cell models for RVT only. The LVT and SLVT cells have the
 # same logic, so their models are the RVT files under the other suffix.
 def cell_library(platform, out):
@@ -62,7 +70,7 @@ def cell_library(platform, out):
     return files
 
 
-def bench(level, chains, cycles, seed):
+def bench(level, chains, cycles, seed, memories):
     count = len(chains)
     lengths = ", ".join(str(length) for length, _ in chains)
     inverts = ", ".join(str(invert) for _, invert in chains)
@@ -90,6 +98,8 @@ module scan_tb;
 
   {top} dut ({ports}, .scan_in(scan_in), .scan_out(scan_out));
 
+  final $display("SCAN MACRO PINS %0d", {memories});
+
   // Both clocks shift at 100 MHz, data changes on the falling edge.
   initial begin
     void'($urandom({seed}));
@@ -115,6 +125,20 @@ module scan_tb;
     $finish;
   end
 endmodule
+
+// Edges at a memory clock pin while the chains shift, which is the whole run.
+// A pin that goes unknown may toggle, so it is counted apart.
+module scan_macro_clock (input wire clk);
+  longint edges = 0;
+  longint unknown = 0;
+  always @(posedge clk)
+    if (clk === 1'b1) edges++;
+    else unknown++;
+  final $display("SCAN MACRO CLOCK %m edges %0d unknown %0d", edges, unknown);
+endmodule
+
+bind fakeram_256x64 scan_macro_clock u_scan_macro_clock (.clk(clk));
+bind fakeram_256x128 scan_macro_clock u_scan_macro_clock (.clk(clk));
 """
 
 
@@ -126,16 +150,18 @@ def prepare(args):
     if args.level == "slice":
         chains = slice_chains
         netlists = [args.slice_netlist]
+        memories = macro_pins(args.slice_def)
     else:
         chains = chains_of(args.top_def, 2 + 2 * SLICES, macros, slice_chains)
         netlists = [args.top_netlist, args.slice_netlist]
+        memories = macro_pins(args.slice_def, args.top_def)
     for path in netlists:
         if not os.path.exists(path):
             raise LayoutError(f"netlist {path} is missing")
     # Each chain is filled once and then checked over as many cycles again.
     cycles = 2 * max(length for length, _ in chains) + 16
     with open(os.path.join(args.out, "scan_tb.sv"), "w") as text:
-        text.write(bench(args.level, chains, cycles, random.Random(args.seed).randrange(1 << 30)))
+        text.write(bench(args.level, chains, cycles, random.Random(args.seed).randrange(1 << 30), memories))
     with open(os.path.join(args.out, "files.f"), "w") as text:
         text.write("--timescale 1ns/10ps\n")
         for path in netlists + [os.path.join(args.models, f) for f in ("fakeram_256x64.v", "fakeram_256x128.v")]:
@@ -145,6 +171,7 @@ def prepare(args):
         text.write(os.path.abspath(os.path.join(args.out, "scan_tb.sv")) + "\n")
     for k, (length, invert) in enumerate(chains):
         print(f"chain {k}: {length} flops, {'inverting' if invert else 'not inverting'}")
+    print(f"SRAM clock pins: {memories}")
 
 
 def judge(args):
@@ -164,11 +191,39 @@ def judge(args):
     status = re.search(r"^simulator exit (\d+)$", log, re.M)
     if status is None or status.group(1) != "0":
         failures.append(f"the simulator exited with {status.group(1) if status else 'no status'}")
+    failures += macro_clocks(log, args.macro_clock_edges)
     for message in failures:
         print(f"FAIL scan {args.level}: {message}")
     if failures:
         sys.exit(1)
     print(f"PASS scan {args.level}: {len(chains)} chains shift")
+
+
+# Memory clock edges in shift, judged only against a given limit. Revisions A
+# to D clock their memories while the chains shift, so there they are only reported.
+def macro_clocks(log, limit):
+    pins = re.findall(r"^SCAN MACRO CLOCK (\S+) edges (\d+) unknown (\d+)$", log, re.M)
+    expected = re.search(r"^SCAN MACRO PINS (\d+)$", log, re.M)
+    edges = sum(int(count) for _, count, _ in pins)
+    unknown = sum(int(count) for _, _, count in pins)
+    toggling = [(name, int(count) + int(other)) for name, count, other in pins if int(count) + int(other)]
+    print(f"SRAM clock pins in shift: {len(pins)} of {expected.group(1) if expected else 'an unknown number'} counted, "
+          f"{len(toggling)} toggling, {edges} edges and {unknown} unknown edges in all")
+    for name, count in sorted(toggling, key=lambda item: -item[1])[:5]:
+        print(f"  {name.removesuffix('.u_scan_macro_clock')}: {count} edges")
+    if limit is None:
+        print("SRAM clock edges in shift are not judged here")
+        return []
+    failures = []
+    if expected is None or len(pins) != int(expected.group(1)):
+        failures.append(f"the simulation counted {len(pins)} SRAM clock pins, the layout holds "
+                        f"{expected.group(1) if expected else 'an unknown number'}")
+    elif not pins:
+        failures.append("the layout holds no SRAM clock pin to count")
+    if edges + unknown > limit:
+        failures.append(f"SRAM clock pins toggle {edges} times and go unknown {unknown} times in shift, "
+                        f"at most {limit} edges may; {len(toggling)} of {len(pins)} pins toggle")
+    return failures
 
 
 def main():
@@ -185,6 +240,7 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--log")
+    parser.add_argument("--macro-clock-edges", type=int, help="most SRAM clock edges allowed in shift; reported only without it")
     args = parser.parse_args()
     if args.step == "judge":
         judge(args)

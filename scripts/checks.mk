@@ -49,7 +49,8 @@ endef
 
 .PHONY: ci-checks checks checks-bad check-floorplan check-floorplan-bad check-spares-bad check-scan check-scan-bad check-reset check-reset-bad \
 	check-slvt check-slvt-bad check-timing check-timing-bad check-clock-slew check-clock-slew-bad \
-	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad check-clock-gating-memory-bad
+	check-ir-split check-ir-split-bad check-clock-gating check-clock-gating-bad check-clock-gating-memory-bad \
+	check-floorplan-lanes-bad check-scan-macro-clocks-bad
 
 # In CI, the floorplan and scan targets of both levels on their placed layouts
 ci-checks:
@@ -67,10 +68,12 @@ SPARE_GROUPS_SLICE ?=
 SPARE_GROUPS_TOP ?=
 SPARE_MAX_USED ?= 0
 SPARE_GROUPS = $(if $(filter top,$(LEVEL)),$(SPARE_GROUPS_TOP),$(SPARE_GROUPS_SLICE))
+# Copy lanes that the layout must have; empty takes them from the layout
+COPY_LANES ?=
 
 floorplan_args = --level $(LEVEL) --settings $(2) --platform $(PLATFORM_DIR) --def $(1) \
 	$(if $(SPARE_GROUPS),--spare-groups $(SPARE_GROUPS) --spare-max-used $(SPARE_MAX_USED)) \
-	$(if $(filter top,$(LEVEL)),--lef $(SLICE_VIEW_LEF))
+	$(if $(COPY_LANES),--lanes $(COPY_LANES)) $(if $(filter top,$(LEVEL)),--lef $(SLICE_VIEW_LEF))
 
 check-floorplan:
 	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py $(call floorplan_args,$(LEVEL_DEF),flow/$(LEVEL)/settings.tcl)
@@ -96,8 +99,30 @@ check-floorplan-bad:
 	$(call must_fail,PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py \
 		$(call floorplan_args,$(CHECKS_OUT)/bad/floorplan_$(LEVEL)/layout.def,$(CHECKS_OUT)/bad/floorplan_$(LEVEL)/settings.tcl))
 
+# The case moves a lane 1 copy pin into lane 0's part of the south edge, and the
+# failure must name that pin, because the layout itself may fail elsewhere. At
+# the top it stays in front of its slice, so only the lane spans of the column
+# floorplan catch it.
+check-floorplan-lanes-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)
+	cp $(dir $(LEVEL_DEF))outline.rpt $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/
+	sed -f $(CASES)/floorplan_lane_pin_$(LEVEL).sed $(LEVEL_DEF) > $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/layout.def
+	@if PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py \
+		$(call floorplan_args,$(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/layout.def,flow/$(LEVEL)/settings.tcl) \
+		> $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/check.log; then \
+		cat $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/check.log; echo "the check passed a copy pin outside its lane"; exit 1; \
+	fi
+	grep "^FAIL floorplan $(LEVEL): copy pin cpy_valid\[1\] .* lane 1's" $(CHECKS_OUT)/bad/floorplan_lanes_$(LEVEL)/check.log
+	@echo "the check failed on a copy pin outside its lane, as it should"
+
 # Scan shift through every chain
+# MACRO_CLOCKS_IN_SHIFT bounds the edges at the level's SRAM clock pins while
+# the chains shift. Empty reports them only, since the released revisions
+# clock their memories in shift.
+MACRO_CLOCKS_IN_SHIFT ?=
 scan_defs = --slice-def $(1) --slice-netlist $(2) $(if $(filter top,$(LEVEL)),--top-def $(TOP_DEF) --top-netlist $(TOP_NETLIST) --slice-lef $(SLICE_VIEW_LEF))
+scan_judge = $(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level $(LEVEL) --log $(1) \
+	$(if $(MACRO_CLOCKS_IN_SHIFT),--macro-clock-edges $(MACRO_CLOCKS_IN_SHIFT))
 
 define scan_run
 	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_scan.py prepare --level $(LEVEL) --out $(1) \
@@ -108,13 +133,45 @@ endef
 check-scan:
 	@mkdir -p $(CHECKS_OUT)/scan_$(LEVEL)
 	$(call scan_run,$(CHECKS_OUT)/scan_$(LEVEL),$(SLICE_NETLIST))
-	$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level $(LEVEL) --log $(CHECKS_OUT)/scan_$(LEVEL)/sim.log
+	$(call scan_judge,$(CHECKS_OUT)/scan_$(LEVEL)/sim.log)
 
 check-scan-bad:
 	@mkdir -p $(CHECKS_OUT)/bad/scan_$(LEVEL)
 	sed -f $(CASES)/scan_netlist.sed $(SLICE_NETLIST) > $(CHECKS_OUT)/bad/scan_slice.v
 	$(call scan_run,$(CHECKS_OUT)/bad/scan_$(LEVEL),$(CHECKS_OUT)/bad/scan_slice.v)
-	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level $(LEVEL) --log $(CHECKS_OUT)/bad/scan_$(LEVEL)/sim.log)
+	$(call must_fail,$(call scan_judge,$(CHECKS_OUT)/bad/scan_$(LEVEL)/sim.log))
+
+# The bound on SRAM clock edges in shift must fail on revision D's routed
+# slice, whose memory gates follow the shifting flops, and on a copy of the
+# level's slice netlist with every memory gate forced open. Each failure must
+# name the edges.
+MACRO_CLOCKS_BAD_OUT ?= build/power/slice
+macro_clocks_bad = $(CHECKS_OUT)/bad/scan_macro_clocks
+
+# $(call macro_clocks_bad_run,FOLDER,DEF,NETLIST)
+define macro_clocks_bad_run
+	@mkdir -p $(1)
+	PYTHONPATH=$(CHECK_SCRIPTS) $(PYTHON) $(CHECK_SCRIPTS)/check_scan.py prepare --level slice --out $(1) \
+		--platform $(PLATFORM_DIR) --slice-def $(2) --slice-netlist $(3)
+	status=0; $(call sim,$(1)/files.f,scan_tb,1) > $(1)/sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(1)/sim.log
+	@if $(PYTHON) $(CHECK_SCRIPTS)/check_scan.py judge --level slice --log $(1)/sim.log \
+		--macro-clock-edges $(or $(MACRO_CLOCKS_IN_SHIFT),0) > $(1)/judge.log; then \
+		cat $(1)/judge.log; echo "the check passed SRAM clocks that toggle in shift"; exit 1; \
+	fi
+	cat $(1)/judge.log
+	@grep -q '^FAIL scan slice: SRAM clock pins toggle [1-9][0-9]* times' $(1)/judge.log \
+		|| { echo "the check did not fail on the SRAM clock edges"; exit 1; }
+endef
+
+check-scan-macro-clocks-bad:
+	$(call macro_clocks_bad_run,$(macro_clocks_bad)/rev_d,$(MACRO_CLOCKS_BAD_OUT)/6_final.def,$(MACRO_CLOCKS_BAD_OUT)/6_final.v)
+	@echo "the check failed on revision D's SRAM clocks in shift, as it should"
+	@mkdir -p $(macro_clocks_bad)/gates_open
+	sed -f $(CASES)/scan_memory_gates_open.sed $(SLICE_NETLIST) > $(macro_clocks_bad)/gates_open/slice.v
+	@test $$(grep -c "\.SE(1'b1)" $(macro_clocks_bad)/gates_open/slice.v) -gt $$(grep -c "\.SE(1'b1)" $(SLICE_NETLIST)) \
+		|| { echo "the case found no memory clock gate to open"; exit 1; }
+	$(call macro_clocks_bad_run,$(macro_clocks_bad)/gates_open,$(SLICE_DEF),$(macro_clocks_bad)/gates_open/slice.v)
+	@echo "the check failed on memory clock gates held open in shift, as it should"
 
 # Four-state reset of the RTL
 define reset_run
@@ -128,7 +185,7 @@ check-reset:
 
 check-reset-bad:
 	rm -rf $(CHECKS_OUT)/bad/reset_$(LEVEL) && mkdir -p $(CHECKS_OUT)/bad/reset_$(LEVEL)
-	cp -r rtl $(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl
+	cp -r $(RESET_RTL) $(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl
 	find $(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl -name '*.sv' -exec sed -i -f $(CASES)/reset_$(LEVEL).sed {} +
 	$(call reset_run,$(CHECKS_OUT)/bad/reset_$(LEVEL),$(CHECKS_OUT)/bad/reset_$(LEVEL)/rtl)
 	$(call must_fail,$(PYTHON) $(CHECK_SCRIPTS)/check_reset.py judge --level $(LEVEL) --log $(CHECKS_OUT)/bad/reset_$(LEVEL)/sim.log)
@@ -233,12 +290,18 @@ check-ir-split-bad:
 # and GATED_BANKS=1 on any flop of a bank of four or more with a load enable on
 # an ungated branch (revision D's goals, of the block at the top). The released
 # layouts meet neither, so both are off unless set.
+# MEMORY_PINS_SLICE and MEMORY_PINS_TOP, where set, are the SRAM clock pins that
+# the slice and the block must hold.
 MIN_GATED_PERCENT ?= 0
 GATED_MEMORIES ?= 0
 GATED_BANKS ?= 0
+MEMORY_PINS_SLICE ?=
+MEMORY_PINS_TOP ?=
+MEMORY_PINS = $(if $(filter top,$(LEVEL)),$(MEMORY_PINS_TOP),$(MEMORY_PINS_SLICE))
 clock_gating_run = $(PYTHON) $(CHECK_SCRIPTS)/check_clock_gating.py --level $(LEVEL) --def $(1) \
 	$(if $(filter top,$(LEVEL)),--slice $(or $(3),$(SLICE_DEF))) --min-gated-percent $(MIN_GATED_PERCENT) \
-	$(if $(filter 1,$(GATED_MEMORIES)),--gated-memories) $(if $(filter 1,$(GATED_BANKS)),--gated-banks) --report $(2)
+	$(if $(filter 1,$(GATED_MEMORIES)),--gated-memories) $(if $(filter 1,$(GATED_BANKS)),--gated-banks) \
+	$(if $(MEMORY_PINS),--memory-pins $(MEMORY_PINS)) --report $(2)
 
 check-clock-gating:
 	@mkdir -p $(CHECKS_OUT)

@@ -30,6 +30,25 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set pick_flops [lmap flop {s3_valid s3_lag s3_fire s3_entry_own copy_emit} {string cat $lane_name . $flop *}]
   lassign [spare_centre $pick_flops] lane_x lane_y
   lappend targets spare_lane$lane $lane_x $lane_y
+
+  # A pick flop farther than the reach from every target so far takes a group
+  # of its own, where a slice asks for it. In the three-lane slice lane 0's
+  # copy_emit flop stands by the output strip, about 90 um south of the rest
+  # of its pick, so the lane's centre lies far from both.
+  if {[info exists ::env(SPARE_PICK_REACH)] && $::env(SPARE_PICK_REACH) ne ""} {
+    foreach flop $pick_flops {
+      lassign [spare_centre [list $flop]] flop_x flop_y
+      set near 0
+      foreach {name target_x target_y} $targets {
+        if {hypot($flop_x - $target_x, $flop_y - $target_y) <= $::env(SPARE_PICK_REACH)} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend targets spare_lane${lane}_[string trimright [lindex [split $flop .] end] *] $flop_x $flop_y
+      }
+    }
+  }
 }
 
 # Grid points on rows and away from the targets above

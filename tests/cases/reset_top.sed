@@ -1,2 +1,4 @@
-# reg_ack loses its reset value on the register side
-0,/reg_ack <= 1'b0;/s//reg_ack <= reg_ack;/
+# reg_ack is never cleared on the register side, neither by its reset nor after
+# an access. Revision D's register port also clears it in every cycle that its
+# clock gate opens, which hides a lost reset value, so every clear goes.
+s/reg_ack <= 1'b0;/reg_ack <= reg_ack;/
