@@ -24,6 +24,10 @@ TOP_SLICE_GDS ?= build/slice/6_final.gds
 # The slice's mean clock arrival at its port registers by corner, in ps, when
 # its views are not revision A's (empty keeps the top's settings)
 TOP_SLICE_CLOCK_ARRIVAL ?=
+# Hold repair margins in ps after the clock tree and on global routes, where a
+# top needs more than its settings give (empty keeps them)
+TOP_HOLD_MARGIN ?=
+TOP_ROUTE_HOLD_MARGIN ?=
 
 # The release's layouts were built with 8 threads at both levels; another
 # count lays out a different top.
@@ -33,7 +37,8 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=
 	NETLIST=$(abspath $(TOP_OUT)/1_synth.v) SDC_FILE=$(abspath $(TOP_SDC)) \
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
-	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)"
+	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -54,7 +59,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 # tree, and a new slice can leave the floorplan as it was, so they are hashed
 # here as well.
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL)))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN)))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)

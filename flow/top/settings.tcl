@@ -103,6 +103,12 @@ set balance_stages 48
 # arrival counts the slices' registers, read the intake's input paths 2.5 ps
 # short at the slow corner with 5 ps here.
 set hold_margin 12
+# A top may ask for more. The three-lane top's scan_in[0] reached the strip's
+# first spare flop with 7.0 ps of hold at FF by this timer and -3.0 ps in the
+# sign-off, whose extraction put the strip's clock 10 ps later.
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 # Setup repair aims this far above zero, in ps. At the 1.1 GHz grade detailed
 # routing took 8 ps from two copy-ready inputs that global routing had left at
 # zero; the 1.0 GHz grade aims at zero.
@@ -140,3 +146,8 @@ foreach vt {R L SL} {
 # Hold repair on global routes pads only what still misses: with a margin of
 # 10 ps it added 4,300 buffers at the slice inputs, which then blocked routing.
 set route_hold_margin 2
+# A top may ask for more here too. The three-lane top's input paths lost up to
+# 17 ps of hold between global and detailed routing.
+if {[info exists ::env(ROUTE_HOLD_MARGIN)] && $::env(ROUTE_HOLD_MARGIN) ne ""} {
+  set route_hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
