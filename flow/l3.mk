@@ -96,7 +96,8 @@ handoff-l3: gds-top-l3
 		HANDOFF_A_TITLE="three-lane derivative (revision D at three copy lanes a slice)" handoff-rev-a
 
 # In CI: the derivative's locked limits and design, revision C's bench with the
-# derivative's patch at three lanes, the macro duty check's damaged inputs, and
+# derivative's patch at three lanes, the macro duty check's damaged inputs, the
+# walker test on revision D's walker at three lanes, which must fail, and
 # its slice through placement in a folder of its own with the floorplan and
 # clock-gating checks and the damaged inputs of a copy pin outside its lane's
 # span, a spare group removed and a memory clock pin off its gate
@@ -108,7 +109,7 @@ L3_CI_CHECKS = $(L3_CI_VARS) $(L3_GROUP_COUNTS) CHECKS_OUT=build/checks/ci_l3 SL
 ci-l3: l3-sources
 	$(SIGNOFF) run signoff/mre_slice_l3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_l3
 	$(SIGNOFF) run signoff/mre_top_l3.toml --only lock,design --out $(SIGNOFF_OUT)/ci_top_l3
-	$(MAKE) macro-duty-l3-bad
+	$(MAKE) macro-duty-l3-bad l3-walker-bad
 	$(MAKE) $(L3_CI_VARS) place-slice
 	$(MAKE) -f scripts/checks.mk check-floorplan check-floorplan-lanes-bad check-spares-bad check-clock-gating \
 		check-clock-gating-memory-bad LEVEL=slice $(L3_CI_CHECKS)

@@ -75,3 +75,57 @@ macro-duty-l3-bad: l3-sources tests/cases/list_read_always.patch tests/cases/mem
 	@grep -m 1 "macro duty: slice [0-7] group_high clock pin rose" $(MACRO_DUTY_L3_BAD)_open/run/sim.log \
 		|| { echo "the macro duty check did not see the high group macro's clock run in closed cycles"; exit 1; }
 	@echo "the macro duty check failed on memory gates held open, as it should"
+
+# The derivative's RTL and bench with LANES set back to 2, through every run of
+# the derivative's bench: the walker's fix must hold at two lanes as well
+L3_TWO_LANES_OUT = $(L3_OUT)/two_lanes
+L3_BENCH_RUNS := workload lag4,walker ready:1 ready:2 resets:1 tables stop readback prune:1 prune_switch:2 \
+	prune_slices:3 keep_ports:1
+
+.PHONY: l3-two-lanes-bench
+l3-two-lanes-bench: l3-sources
+	rm -rf $(L3_TWO_LANES_OUT) && mkdir -p $(L3_TWO_LANES_OUT)
+	cp -r $(L3_OUT)/rtl $(L3_OUT)/tb $(L3_OUT)/model $(L3_TWO_LANES_OUT)/
+	sed -i 's/localparam int LANES = 3;/localparam int LANES = 2;/' $(L3_TWO_LANES_OUT)/rtl/mre_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(L3_TWO_LANES_OUT)/rtl/mre_pkg.sv
+	@for run in $(L3_BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+		folder=$(L3_TWO_LANES_OUT)/run_$$(echo $$test | tr , _)_$$seed; mkdir -p $$folder; \
+		{ echo "--timescale 1ns/1ps"; \
+		  for file in $(addprefix $(L3_TWO_LANES_OUT)/,$(MACRO_DUTY_L3_SOURCES)) models/fakeram_256x64.v models/fakeram_256x128.v; do \
+		    echo $$file; done; \
+		  for file in $(MACRO_DUTY_CELLS); do echo "-v $$file"; done; \
+		  echo "+test=$$test"; echo "+seed=$$seed"; } > $$folder/files.f; \
+		( status=0; $(call sim,$$folder/files.f,mre_tb,$$seed) > $$folder/sim.log 2>&1 || status=$$?; \
+		  echo "simulator exit $$status" >> $$folder/sim.log ) & \
+	done; wait
+	@failed=0; for folder in $(L3_TWO_LANES_OUT)/run_*; do \
+		if grep -qx 'BENCH PASS' $$folder/sim.log && grep -qx 'simulator exit 0' $$folder/sim.log; then \
+			echo "PASS $$(basename $$folder) $$(grep -h '^FIGURE lane_copies_per_kcycle' $$folder/sim.log)"; \
+		else echo "FAIL $$(basename $$folder) (log in $$folder/sim.log)"; failed=1; fi; \
+	done; \
+	count=$$(ls -d $(L3_TWO_LANES_OUT)/run_* | wc -l); \
+	if [ "$$count" != 12 ]; then echo "FAIL $$count of 12 runs"; failed=1; fi; exit $$failed
+
+# The walker test must fail on revision D's walker at three lanes, which reads
+# the row after the window only at the crossing
+L3_WALKER_BAD = $(L3_OUT)/bad/walker
+
+.PHONY: l3-walker-bad
+l3-walker-bad: l3-sources
+	rm -rf $(L3_WALKER_BAD) && mkdir -p $(L3_WALKER_BAD)
+	cp -r $(POWER_OUT)/rtl $(L3_OUT)/tb $(L3_OUT)/model $(L3_WALKER_BAD)/
+	sed -i 's/localparam int LANES = 2;/localparam int LANES = 3;/' $(L3_WALKER_BAD)/rtl/mre_pkg.sv
+	grep -q 'localparam int LANES = 3;' $(L3_WALKER_BAD)/rtl/mre_pkg.sv
+	@{ echo "--timescale 1ns/1ps"; \
+	  for file in $(addprefix $(L3_WALKER_BAD)/,$(patsubst $(POWER_OUT)/%,%,$(POWER_TOP_RTL)) \
+	      model/mre_model_pkg.sv tb/mre_tb_if.sv tb/mre_bench_pkg.sv tb/mre_tb.sv) models/fakeram_256x64.v models/fakeram_256x128.v; do \
+	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; echo $$file; done; \
+	  for file in $(MACRO_DUTY_CELLS); do echo "-v $$file"; done; \
+	  echo "+test=walker"; echo "+seed=1"; } > $(L3_WALKER_BAD)/files.f
+	status=0; $(call sim,$(L3_WALKER_BAD)/files.f,mre_tb,1) > $(L3_WALKER_BAD)/sim.log 2>&1 || status=$$?; \
+		echo "simulator exit $$status" >> $(L3_WALKER_BAD)/sim.log
+	@if grep -qx 'BENCH PASS' $(L3_WALKER_BAD)/sim.log; then \
+		echo "the walker test passed revision D's walker at three lanes"; exit 1; fi
+	@grep -m 1 'BENCH FAIL' $(L3_WALKER_BAD)/sim.log
+	@echo "the walker test failed on revision D's walker at three lanes, as it should"
