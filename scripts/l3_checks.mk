@@ -4,12 +4,12 @@
 L3_CHECKS_OUT ?= build/checks/l3
 
 # Spare groups by the spare base's rule. The slice has two at CTRL, one at each
-# lane's member pick, two more for lane 0, whose s3 flops and copy_emit flop
-# stand over 15 um from the lane's centre (SLICE_SPARE_PICK_REACH), and 11 on
+# lane's member pick, three more for lane 0, whose s3 and copy_emit flops stood
+# over 10 um from every group before them (SLICE_SPARE_PICK_REACH), and 11 on
 # the grid points that have free rows and keep 15 um from those (its
 # 3_spares.rpt). The top has one at the register port, one at each spine half
 # and one every 50 um along the north strip, 18 over its 899.5 um.
-L3_GROUP_COUNTS := SPARE_GROUPS_SLICE=18 SPARE_GROUPS_TOP=21
+L3_GROUP_COUNTS := SPARE_GROUPS_SLICE=19 SPARE_GROUPS_TOP=21
 
 L3_CHECKS = $(L3_VARS) $(L3_GROUP_COUNTS) CHECKS_OUT=$(L3_CHECKS_OUT) RESET_RTL=$(L3_OUT)/rtl COPY_LANES=3 \
 	GATED_MEMORIES=1 GATED_BANKS=1 MEMORY_PINS_SLICE=10 MEMORY_PINS_TOP=80 MACRO_CLOCKS_IN_SHIFT=0 \

@@ -21,9 +21,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 set scan_pins [get_ports {scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $scan_pins -region top:0-$column_scan_span
 
+# Clock pin above the west channel
+# The top's trunk puts a buffer right above each slice's clock pin. Left free,
+# the pin fell under the top's reserved M7 band over the slice's middle, where
+# no M7 strap feeds the rails, and the top's drop reached 0.98%.
+set clock_pins [get_ports clk]
+set_io_pin_constraint -pin_names $clock_pins -region top:[join $column_clock_span -]
+
 set north_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {[lsearch $south_pins $port] < 0 && [lsearch $scan_pins $port] < 0} {
+  if {[lsearch [concat $south_pins $scan_pins $clock_pins] $port] < 0} {
     lappend north_pins $port
   }
 }
