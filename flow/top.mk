@@ -28,6 +28,8 @@ TOP_SLICE_CLOCK_ARRIVAL ?=
 # top needs more than its settings give (empty keeps them)
 TOP_HOLD_MARGIN ?=
 TOP_ROUTE_HOLD_MARGIN ?=
+# A buffer for the clk pin where the top's settings give none (empty keeps them)
+TOP_CLOCK_PIN_CELL ?=
 
 # The release's layouts were built with 8 threads at both levels; another
 # count lays out a different top.
@@ -38,7 +40,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) CLOCK_PIN_CELL=$(TOP_CLOCK_PIN_CELL)
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -59,7 +61,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 # tree, and a new slice can leave the floorplan as it was, so they are hashed
 # here as well.
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN)))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN))$(if $(TOP_CLOCK_PIN_CELL), pin $(TOP_CLOCK_PIN_CELL)))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)

@@ -85,6 +85,11 @@ set port_register_ports {^(fab_|lnk_)}
 # port's wire, its driver gave them 58.6 ps of slew at SS (run r02), over the
 # grade's limit of 54.5 ps.
 set clock_pin_cell [expr {$::env(MRE_PERIOD) < 1000 ? "BUFx4_ASAP7_75t_L" : ""}]
+# A top may ask for it at 1.0 GHz. The three-lane top's root read 60.4 ps at SS
+# from the port's wire alone (the project's clock slew check).
+if {[info exists ::env(CLOCK_PIN_CELL)] && $::env(CLOCK_PIN_CELL) ne ""} {
+  set clock_pin_cell $::env(CLOCK_PIN_CELL)
+}
 # The reg_clk pin's buffer at 1.0 GHz, where reg_clk has clock gates
 set register_gated_pin_cell BUFx4_ASAP7_75t_L
 # Clock buffers keep this far outside the reserved bands, in um
