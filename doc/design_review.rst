@@ -773,6 +773,49 @@ IR drop, latency, throughput and the chains consistent.
        168 to 202 ps, 884 hold buffers. Release 1.3 (``r06``, commit
        fa62187) built the ten configurations of release 1.2 again with the
        default step, and their DEFs equal release 1.2's.
+   * - L1
+     - The bench's long-list run sends 16-entry lists. Issue groups never mix
+       descriptors, so at three lanes a list takes six issue cycles and lanes
+       1 and 2 get 5 copies in 6 cycles, about 833 against 1,000. A list that
+       starts at entry 3 of a row crosses rows in its first two issue cycles,
+       and a third-row read started at the crossing comes too late.
+     - high
+     - The walker reads the row after the window one cycle before the window
+       shifts onto it, starting at the edge at which the window loads
+       (``eco/l3/rtl.patch``). The specification reads the lane target on
+       lists that fill the lanes and says why packing is not taken
+       (Mosbach-MRE interface, section Three-lane derivative). The bench
+       measures the lane figure on 24-entry lists at all four start positions
+       and prints the 16-entry figure beside it (``eco/l3/tb.patch``).
+     - ``workload`` at three lanes: ``lane_copies_per_kcycle`` 1,000 (lowest
+       over start positions 0 to 3, each 1,000), ``lane_copies_16_per_kcycle``
+       833; ``walker``, run with ``lag4``: every start position and length 1 to
+       12 back to back with an exact issue-cycle count. Both fail on revision
+       D's walker at three lanes. Runs ``l02`` and ``l03``.
+   * - L2
+     - The draft put the slice's 162 copy pins below the 30 um east channel,
+       where about 135 fit at the released pin spacing.
+     - medium
+     - Each lane takes a third of the slice's south edge (35.87 um for 54
+       pins) with its output registers above it, and the floorplan check
+       tests each lane's pins against its span at both levels.
+     - The floorplan check on the derivative's slice and top, and
+       ``check-floorplan-lanes-bad``, which moves ``cpy_valid[1]`` out of lane
+       1's span and must fail; in ``make checks-l3`` and, for the slice, in CI.
+   * - L3
+     - The draft watched flat timing at the spine inputs, but revision D's
+       thinnest flat margin is a copy output (+13.6 ps at ``cpy_data[91]``),
+       which the taller slice, the spread copy pins and the longer trunk all
+       shorten.
+     - medium
+     - The plan budgets the copy outputs from the output registers' clock
+       arrival and keeps the spine inputs' 600 ps top share (Mosbach-MRE plan,
+       section Three-lane derivative).
+     - Flat timing of the first routed top (``l01``): setup +22.7 ps at SS,
+       hold +5.4 ps at FF, copy outputs' largest slice share 228.6 of 400 ps,
+       spine inputs' largest top share 573.6 of 600 ps. The run before it
+       missed by 31 ps on ``scan_in[16]`` to slice 7, which moved the slice's
+       scan pins to the west end of its north edge.
 
 The draft allowed a wider, earlier enable where a gate's enable came late. It
 was not needed, because the gate's enable is the macro's ``ce_in`` and the

@@ -113,6 +113,37 @@ full mask set. Its slice and top hold spare groups placed as in the spare base
 (19 in the slice, 19 at the top), so a chip built on revision D can take a
 later change in metal alone, as the spare base took revision C.
 
+Three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The three-lane derivative is revision D with three copy lanes in every slice,
+for a line card whose egress pipes take three copies a cycle (Mosbach-MRE
+interface, section Three-lane derivative). It is a block of its own, 899.48 x
+293.22 um (3.07:1) with slices of 107.62 x 261.36 um, so it does not take
+revision D's slot: the chip gives it a slot of its own and routes 24 copy
+lanes, 1,248 data bits, to the egress queue managers on the south edge. Lane
+``l`` of slice ``s`` leaves the block under that slice's third ``l`` of the
+south edge, west to east. The north and west pins keep revision D's groups,
+layers and order, spread over the wider edge.
+
+================== ===============================================================
+                   Three-lane derivative
+================== ===============================================================
+Layout             ``make gds-slice-l3 gds-top-l3`` (in ``build/l3``)
+Hand-off folder    ``build/handoff/l3`` (``make handoff``)
+Sign-off           ``signoff/mre_slice_l3.toml``, ``signoff/mre_top_l3.toml``
+                   (``make signoff-slice-l3 signoff-top-l3``)
+Own checks         ``make checks-l3`` (runs both sign-offs first)
+================== ===============================================================
+
+The folder holds the same views as revision D's, with the derivative's own
+timing models and SPEF. The port budgets, clocks, resets and modes are revision
+D's, and so is the register map. Unlike revisions A to D, the derivative keeps
+every SRAM clock off during scan shift, but capture cycles still clock the
+memories, so the tables must be written again after a scan test as before.
+Its slice and top hold spare groups placed by the spare base's rule (19 in the
+slice, 21 at the top), for a later change in metal alone.
+
 1.1 GHz grade
 ~~~~~~~~~~~~~
 

@@ -634,3 +634,65 @@ resets) reads 0xC on revision D as on revision C, and ``ID`` is the same, so
 software cannot tell the two apart and has no need to. The 18 scan chains keep
 their ports and clocks. They are stitched by location, so the order of the
 flops in each chain is revision D's own.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is revision D with three copy lanes in every slice
+(``LANES`` = 3), for a line card whose egress pipes take three copies a cycle.
+It is a part of its own with its own outline and pins, not a drop-in for
+revision D. Only its copy ports change width:
+
+=============== ===== ======= ========= ===================================
+Port            Dir   Width   Clock     Use
+=============== ===== ======= ========= ===================================
+``cpy_valid``   out   24      ``clk``   copy valid, one per lane
+``cpy_data``    out   1,248   ``clk``   copies, 52 bits a lane
+``cpy_ready``   in    24      ``clk``   egress can accept, one per lane
+=============== ===== ======= ========= ===================================
+
+Lane ``l`` of slice ``s`` is copy port ``3*s+l``, and its copy is
+``cpy_data[52*(3*s+l)+51 : 52*(3*s+l)]``. A slice (section Ports of
+``mre_slice``) has ``cpy_valid[2:0]``, ``cpy_data[155:0]`` and
+``cpy_ready[2:0]``. Every other port, clock, budget and transfer rule is
+revision D's.
+
+The register map, every field, reset value and access outcome are revision
+C's. A write to the LAG-member or DF table goes to every lane of the slices
+it writes, now three, and a table read names the lane to read in ``TBL_CMD``
+bits 24:23, which take 0 to 2. ``CTRL``, the counters and ``keep_ports``
+behave as in revision C. The revision probe reads 0xC and software tells the
+derivative by the width of its copy ports, which the line card fixes.
+
+Each slice issues up to three entries of one descriptor a cycle, so a
+descriptor with ``n`` entries in a slice holds its issue stage for
+``max(1, ceil(n / 3))`` cycles, at every position of its first entry in a list
+row and with no idle cycle between descriptors. An issue group never mixes
+descriptors, because the group FIFO keeps the descriptors' order on every
+egress port. A lane therefore idles in the last issue cycle of a list whose
+entries in the slice are not a multiple of three. We read the requirement that
+each slice sustains one copy per lane per cycle on long lists that fill the
+lanes, as the released bench does at two lanes with 16-entry lists. The bench
+measures the lane figure on lists of 24 entries started at each of the four
+positions in a row, and takes the lowest lane over them:
+
+==================================== ========== ======================================
+Figure                               Goal       Lists
+==================================== ========== ======================================
+``lane_copies_per_kcycle``           1,000      24 entries, lowest lane over the four
+                                                start positions
+``lane_copies_16_per_kcycle``        reported   the released 16 entries, six issue
+                                                cycles a list, so lanes 1 and 2 send
+                                                5 copies in 6 cycles (833)
+==================================== ========== ======================================
+
+Packing the next descriptor's first entries into idle lanes would win the 16-entry
+figure back, but two copies for one egress port could then leave in the same
+cycle on two lanes, which this interface leaves unordered, so the derivative
+keeps revision D's order rule.
+
+Every memory clock gate of the derivative is held closed while ``scan_en`` is
+1, so no SRAM clock pin toggles during shift. In capture cycles (``scan_en``
+at 0) the memories are clocked as in functional use, with enables, addresses
+and data from the scan flops, so a test with capture cycles can still write
+them, and software loads the tables again after any scan test.

@@ -1081,3 +1081,157 @@ pins toggle on every edge. The estimate takes no credit for the register
 gates. The top's own logic drew 3.2 mW in run ``r05`` (376.04 mW less 372.81 mW
 in its slices), so the block comes to about 8 x 25.9 + 3.2 = 210 mW against
 228 mW.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is revision D at ``LANES`` = 3, for a line card
+whose egress pipes take three copies a cycle. Its RTL is revision D's with
+``eco/l3/rtl.patch`` on top and its bench revision C's with
+``eco/l3/tb.patch`` on top, which make applies to a copy in
+``build/l3``. ``flow/l3.mk`` lays it out with the released scripts, the
+spare stage, revision D's memory clock step and gated register clocks, and
+the column floorplan below (``SLICE_FLOORPLAN=columns``). Its outline and pins
+are its own, so it does not take revision D's slot. Every target of the
+requirements stays. The released configurations are built as before: each
+flow variable that the derivative sets defaults to the released behaviour.
+
+Walker and memory gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released window reads the row after it at the issue that crosses into its
+second row, and loads it a cycle later. That serves one or two lanes, where
+the issue after a crossing stays in the first row. At three lanes it does not:
+a list that starts at entry 3 of a row crosses in its first and its second
+issue cycle. The patched walker reads the row after the window one cycle before
+the window shifts onto it, from the window state after the coming edge: at the
+edge at which the window loads (``load_prefetch``), at an issue
+(``issue_prefetch``) or while it holds (``hold_prefetch``), and the second row
+takes the read at the shift itself. A stalled issue reads the row again,
+because a macro output is unknown after an idle cycle. A descriptor with ``n``
+entries then takes exactly ``ceil(n / LANES)`` issue cycles at every start
+position, with no idle cycle between descriptors, at one, two and three
+lanes. The patch sets no special case for three.
+
+Each memory gate's enable becomes ``enable && !scan_en``, with the gate's own
+test enable still tied low, so no SRAM clock pin toggles while the chains
+shift. The three-lane slice passes ``scan_en`` to its ten SRAM wrappers.
+
+Size
+~~~~
+
+The first synthesis of the derivative's RTL (``build/l3/slice``, run
+``l01``) gives the slice's size against revision D's:
+
+============================== ============== ==============
+Figure                         Revision D     Derivative
+============================== ============== ==============
+Cells                          10,699         12,487
+Registers                      3,270          3,645
+Cell area, Liberty (um2)       1,532.5        1,734.3
+Cell area, LEF outlines (um2)  1,732.3        1,991.1
+Macros, area (um2)             8, 9,831.4     10, 12,640.3
+============================== ============== ==============
+
+The floorplan reads the cells' LEF outlines. The cell area lies under the
+2,440 um2 at which the slice's ceiling of 29,000 um2 would break at 52%.
+
+Slice layout
+~~~~~~~~~~~~
+
+Two columns of five macros would stand 378 um high and a row of six lane
+macros with their channels 142 um wide, so the slice holds its ten macros in
+three columns under the north edge, each stacked on the flow's macro row grid
+of 2.16 um:
+
+====================== ==================================================== ============ ==========
+Column                 Macros, north to south (y of the lower edge, um)      x (um)       Orientation
+====================== ==================================================== ============ ==========
+West                   ``group_high`` 218.16, ``group_low`` 174.96,           0.972        MY, pins east
+                       ``list_odd`` 90.72, ``list_even`` 6.48
+Middle                 lane 0, 1, 2 LAG member, 177.12, 92.88, 8.64           41.418       MY, pins east
+East                   lane 0, 1, 2 DF, 177.12, 92.88, 8.64                   89.856       R0, pins west
+====================== ==================================================== ============ ==========
+
+The west column is 254.88 um high (20, 20, 39 and 39 grid steps) and the lane
+columns 252.72 um, so with the output strip of 6.48 um the core is 261.36 um
+high. The width follows from the area at 52%: (1,991.1 + 12,640.3) / 0.52 /
+261.36 = 107.66 um, rounded down to the site grid, 107.622 um, for 28,128 um2
+and 52.0% at the start. The west channel is set at 23.73 um, and the east
+channel takes the rest, 31.72 um.
+
+=============== ======== ========================================= ========== ==============
+Channel         Width    Beside it                                 Macro pins Tracks across
+                                                                              (M3, M5)
+=============== ======== ========================================= ========== ==============
+West            23.73 um group and list macros; queue, walker,     812        659, 494
+                         register block, issue stage
+East            31.72 um the three lanes, each between its pair at 1,602      881, 660
+                         the same height
+=============== ======== ========================================= ========== ==============
+
+The east channel carries as many macro pins a micron of height as a lane
+channel of revision D. The issue fields and the lane tables' write data cross
+the middle column on M6, above the macros' blockage. The output strip along
+the south edge holds the group FIFO and the output registers. Each lane takes
+a third of the south edge, 35.87 um, for its 54 copy pins (``cpy_valid[l]``,
+``cpy_ready[l]`` and 52 data bits), with its output registers in the strip
+above it. The scan pins stand on the first 8 um of the north edge, because the
+top's scan ports are on its west edge and the chains are stitched only after
+placement, and the clock pin between 22 and 30 um, above the west channel and
+clear of the top's reserved M7 band over the slice's middle (35 to 72.5 um),
+since the top's clock trunk puts a buffer right above it. Every other pin is
+on the north edge as in revision D.
+
+Block
+~~~~~
+
+The top places the eight slices in a row with the released rules (channels of
+at least 4 um on the 0.432 um step, the north strip of 29.70 um and a south
+margin of 2.16 um): slice pitch 111.888 um, channels 4.27 um, block 899.48 x
+293.22 um (263,745 um2, 3.07:1) against the ceiling of 272,000 um2. The clock
+trunk stands on an even row, which the slice's height otherwise missed, and a
+trunk repeater that would fall on a fixed cell or trunk buffer moves clear of
+it (``flow/top/cts.tcl``); revisions A and D lay out byte for byte as before.
+
+Flat budgets
+~~~~~~~~~~~~
+
+Revision D's thinnest flat margin was a copy output (+13.6 ps at
+``cpy_data[91]``), and its spine pins' largest top share 552.5 of 600 ps. In the
+derivative the end slices stand 42 um farther from the spine registers, the
+copy pins spread over the slice's width and the trunk is longer. The copy
+outputs are budgeted from the output registers' clock arrival: the slice keeps
+400 ps inside for its output path against the 600 ps outside that the top's
+route and the block's 500 ps share, and the top's part is the straight route
+from the slice pin to the south pin below it. The spine inputs keep their
+600 ps top share. The flat timing of the first routed top (run ``l01``) read:
+
+============================================ ======================= =================
+Figure (flat timing, SS)                     Derivative              Budget
+============================================ ======================= =================
+Copy outputs, largest slice share            228.6 ps                400 ps
+``cpy_ready``, largest top share             564.4 ps                600 ps
+Spine inputs, largest top share              573.6 ps                600 ps
+Worst setup, func                            +22.7 ps                0
+Worst hold, func, FF                         +5.4 ps                 0
+============================================ ======================= =================
+
+The signed-off top (run ``l03``) read setup +14.6 ps and hold +20.6 ps in
+flat timing, the copy outputs' largest slice share 241.2 ps, ``cpy_ready``'s
+largest top share 559.0 ps and the spine inputs' 525.1 ps.
+
+Power and IR
+~~~~~~~~~~~~
+
+Revision D's slice draws 25.13 mW, 22.0 mW of it the fixed memory power. Three
+lanes add two 256x128 macros (6.0 mW fixed and 0.26 mW leakage) and about 13%
+more standard cells, and spread the same lane reads over three lanes, so we
+expect about 31.6 mW a slice and 256 mW for the block, against the goals of
+34.0 and 276 mW. The top's static drop grows with the block's power, from
+0.62% in revision D to an estimated 0.65 to 0.78% of its 0.8%. The sign-off
+of the routed layouts read 31.67 mW a slice and 256.91 mW for the block, and
+a static drop of 0.72% in the slice and 0.61% at the top (runs ``l02`` and
+``l03``). The top's drop reached 0.98% while a slice's clock pin, and with it
+the trunk buffer above the pin, stood under a reserved M7 band, which is why
+the pin now stands above the west channel.

@@ -135,4 +135,16 @@ r06    fa62187   release 1.3: twelve   +12.0     0          +0.2      n/a       
                  --release, all
                  SIGNOFF PASS; worst
                  of the twelve
+l01    a2122d9   trial: column         +18.0     0          +17.7     0          0      2,861 slice  ``l01_three_lane``
+                 floorplan, slice and
+                 top routed; flat
+                 timing +22.7 / +5.4
+l02    3657f7f   derivative slice,     +10.7     0          +19.0     0          0      2,918 slice  ``l01_three_lane``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 31.67 mW
+l03    02bca76   derivative top,       +44.9     0          +14.4     n/a        0      n/a          ``l01_three_lane``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 256.91 mW
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

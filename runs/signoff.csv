@@ -51,6 +51,30 @@ mre_slice_eco,setup_slack_ns,0.033005
 mre_slice_eco,synth_cells,11053
 mre_slice_eco,timed_endpoints,15330
 mre_slice_eco,wire_length_um,192878
+mre_slice_l3,bench_intake_per_kcycle,1000
+mre_slice_l3,bench_lag4_intake_per_kcycle,500
+mre_slice_l3,bench_lane_copies_16_per_kcycle,833
+mre_slice_l3,bench_lane_copies_per_kcycle,1000
+mre_slice_l3,bench_lane_copies_start0_per_kcycle,1000
+mre_slice_l3,bench_lane_copies_start1_per_kcycle,1000
+mre_slice_l3,bench_lane_copies_start2_per_kcycle,1000
+mre_slice_l3,bench_lane_copies_start3_per_kcycle,1000
+mre_slice_l3,bench_latency_cycles,12
+mre_slice_l3,bench_prune_intake_per_kcycle,1000
+mre_slice_l3,bench_prune_latency_cycles,12
+mre_slice_l3,bench_prune_stopped_intake_per_kcycle,1000
+mre_slice_l3,cell_area_um2,2917.97
+mre_slice_l3,core_area_um2,28128.1
+mre_slice_l3,die_area_um2,28128.1
+mre_slice_l3,excepted_endpoints,0
+mre_slice_l3,exceptions,2
+mre_slice_l3,hold_slack_ns,0.018975
+mre_slice_l3,period_ns,1
+mre_slice_l3,power_mw,31.6686
+mre_slice_l3,setup_slack_ns,0.010741
+mre_slice_l3,synth_cells,12477
+mre_slice_l3,timed_endpoints,16276
+mre_slice_l3,wire_length_um,252552
 mre_slice_metal,bench_intake_per_kcycle,1000
 mre_slice_metal,bench_lag4_intake_per_kcycle,500
 mre_slice_metal,bench_lane_copies_per_kcycle,1000
@@ -164,6 +188,31 @@ mre_top_eco,setup_slack_ns,0.053771
 mre_top_eco,synth_cells,2458
 mre_top_eco,timed_endpoints,7698
 mre_top_eco,wire_length_um,284270
+mre_top_l3,bench_intake_per_kcycle,1000
+mre_top_l3,bench_lag4_intake_per_kcycle,500
+mre_top_l3,bench_lane_copies_16_per_kcycle,833
+mre_top_l3,bench_lane_copies_per_kcycle,1000
+mre_top_l3,bench_lane_copies_start0_per_kcycle,1000
+mre_top_l3,bench_lane_copies_start1_per_kcycle,1000
+mre_top_l3,bench_lane_copies_start2_per_kcycle,1000
+mre_top_l3,bench_lane_copies_start3_per_kcycle,1000
+mre_top_l3,bench_latency_cycles,12
+mre_top_l3,bench_prune_intake_per_kcycle,1000
+mre_top_l3,bench_prune_latency_cycles,12
+mre_top_l3,bench_prune_stopped_intake_per_kcycle,1000
+mre_top_l3,cell_area_um2,1400.07
+mre_top_l3,core_area_um2,263259
+mre_top_l3,die_area_um2,263745
+mre_top_l3,excepted_endpoints,384
+mre_top_l3,exceptions,12
+mre_top_l3,hold_slack_ns,0.014439
+mre_top_l3,max_delays_ns,1
+mre_top_l3,period_ns,1
+mre_top_l3,power_mw,256.914
+mre_top_l3,setup_slack_ns,0.044901
+mre_top_l3,synth_cells,2310
+mre_top_l3,timed_endpoints,8618
+mre_top_l3,wire_length_um,328860
 mre_top_metal,bench_intake_per_kcycle,1000
 mre_top_metal,bench_lag4_intake_per_kcycle,500
 mre_top_metal,bench_lane_copies_per_kcycle,1000
