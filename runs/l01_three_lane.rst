@@ -243,6 +243,17 @@ Spare groups (own floorplan check)           slice 19 (farthest pick flop
                                              along the strip 55.2 um)
 ============================================ =====================================
 
+Both levels then passed with the release bars on the same layouts (``signoff
+run ... --release``, separate output folders): the slice with 29 checks, its
+record check comparing 26 figures with ``runs/signoff.csv``, and the top with
+30 checks, comparing 27. The end of the top's run::
+
+   PASS  ir           2 of 2 items passed, 500 s
+   PASS  mutants      2 of 2 items passed, 1120 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS mre_top_l3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The plan's estimates were 31.6 mW a slice, about 256 mW for the block and a
 top drop of 0.65 to 0.78%. The copy outputs, which were revision D's thinnest
 flat margin, keep 158.8 ps of their 400 ps inside the slice.
