@@ -197,9 +197,12 @@ mean clock arrival at the port registers from the slice's sign-off timer
   derivative's top takes a ``BUFx4`` at the pin (``TOP_CLOCK_PIN_CELL``), as
   the 1.1 GHz grade does.
 
-Every one of these is a flow variable whose default keeps the released tops;
-revisions A and D rebuilt byte for byte after the trunk change, and the later
-ones change nothing while unset.
+Every one of these is a flow variable whose default keeps the released
+layouts. With the flow scripts of commit ``4148163`` a scratch clone rebuilt
+revision A's and revision D's slices and tops (``make gds-top-power``, 8
+threads), and all four DEFs equal run ``r06``'s, the writer's version line
+aside. The other eight configurations of release 1.3 were not rebuilt here;
+release 1.4 compares all twelve.
 
 .. image:: images/l3_top_final.png
    :alt: the derivative's routed top with its eight slices under the north
