@@ -201,8 +201,10 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty and a limit of
 60 ps on the transition of every clock path, in both modes
 (``constraints/mre_top_func.sdc``, ``constraints/mre_top_shift.sdc``). In
 ``func`` the chip holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` both
-are 1, both clocks run at 100 MHz, the tester drives the resets straight from
-``rst_n`` and ``reg_rst_n``, and chain ``k`` runs from ``scan_in[k]`` to
+are 1, both clocks run at 100 MHz, ``rst_n`` and ``reg_rst_n`` take the place
+of their synchronizers' outputs ahead of the two retiming flops (so each reset
+acts two edges after its pin, and in capture cycles the resets are what chains
+0 and 1 hold in those flops), and chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` (18 chains, chain 1 on ``reg_clk`` and the rest on ``clk``).
 Both resets are asynchronous and active low, and each must be held for at
 least 30 ns (Mosbach-MRE interface, section Resets). In revisions A to D the

@@ -81,6 +81,8 @@ For each entry:
 * An empty or reserved entry gives nothing.
 
 Slice control ``enable`` at 0 makes the slice drop every descriptor (no copy).
+A slice with ``enable`` at 0 still issues only while it has room, so it stays
+stopped behind a stopped copy port until ``discard`` drains it.
 Slice control ``discard`` at 1 drops copies as described under flow control.
 In revisions B and C, slice control ``prune`` at 1 drops copies as described
 under source-member pruning, and in revision C slice control ``keep_ports``
@@ -129,16 +131,21 @@ Both valid/ready interfaces transfer at a rising edge of ``clk`` where valid and
 ready are both 1. ``fab_ready`` does not depend on ``fab_valid`` or
 ``fab_desc``. ``cpy_valid`` of a lane, once 1, stays 1 with ``cpy_data``
 unchanged until the copy transfers. The only exception is the core reset, which
-clears ``cpy_valid``. ``cpy_valid`` never depends on ``cpy_ready``.
+clears ``cpy_valid``. ``cpy_valid`` never depends on ``cpy_ready``. The fabric
+may change ``fab_valid`` and ``fab_desc`` at any edge, and only a transfer is
+taken.
 
 A link-state update is taken at every rising edge of ``clk`` with ``lnk_valid``
 at 1 while the core is out of reset. It sets (``lnk_down`` = 1) or clears bit
 ``lnk_lag`` of the remote-down vector in every slice, in the same cycle in all
-slices.
+slices. A descriptor accepted at a later edge than an update sees the new
+state, and one accepted at the same edge or before may see either.
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at
-1, the core and register-port resets come straight from their pins, so that a
-tester controls them. ``scan_en`` is the shift enable of every chain and the
+1, ``rst_n`` and ``reg_rst_n`` take the place of their synchronizers' outputs
+ahead of the two retiming flops of each reset, so a reset acts two edges after
+its pin (it enters as in ``func`` and ends two edges sooner). In capture cycles
+the resets are what chains 0 and 1 hold in those flops. ``scan_en`` is the shift enable of every chain and the
 test enable of every clock gate. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``: chain 0 holds the top's ``clk`` flops, chain 1 its
 ``reg_clk`` flops, and chains ``2+2s`` and ``3+2s`` those of slice ``s``.
@@ -172,9 +179,8 @@ fabric port (edge 0) to the edge at which its copy transfers at a copy port with
 ``cpy_ready`` at 1. Into an idle block with ``cpy_ready`` held at 1, the copies
 of a descriptor's first issue group in a slice transfer at edge 11 and those of
 the second issue group at edge 12. A group of up to four entries in a slice that
-lies in one list row therefore gives every copy within 12 cycles. Entries beyond
-the fourth, and lists that cross a row, take one more cycle for each further
-issue group or row.
+lies in one list row therefore gives every copy within 12 cycles. Each further
+issue group takes one more cycle, and crossing a row takes none.
 
 Register port
 -------------
@@ -221,7 +227,8 @@ Address  Name            Acc   Contents
 0x0015   ``TBL_STATUS``  RW    command status, below
 ======== =============== ===== =============================================
 
-Counters reset to 0 with the core and wrap.
+Counters reset to 0 with the core and wrap. A read returns the count at some
+cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 ``TBL_CMD`` fields:
 
@@ -237,7 +244,8 @@ Bits     Field        Meaning
                       (lane tables are written in every slice and lane
                       whatever this holds)
 22:20    ``slice``    read: the slice that is read
-24:23    ``lane``     read of a lane table: the lane that is read
+24:23    ``lane``     read of a lane table: the lane that is read, below
+                      ``LANES``
 ======== ============ ==========================================================
 
 Reading ``TBL_CMD`` returns the last command taken.
@@ -258,14 +266,18 @@ Bit    Name             Meaning
 ====== ================ ==========================================================
 
 Staging words are held in every slice. A write to ``TBL_DATAn`` goes to all
-slices and sets ``staged[n]``. A core reset clears the staging flags. A table
-read clears all four flags and loads the read row into the staging words of
-the slice that was read, where ``TBL_DATAn`` reads return them. While ``busy``
-is 1, reads of ``TBL_DATAn`` are allowed and writes are refused.
+slices and sets ``staged[n]``. A core reset clears the staging flags,
+``TBL_CMD`` and every other ``TBL_STATUS`` bit. A table read clears all four
+flags and loads the read row into the staging words of the slice that was
+read, where ``TBL_DATAn`` reads return them. A group-table read loads words 2
+and 3 with 0. A write command leaves the staging words and their flags as they
+are. While ``busy`` is 1, reads of ``TBL_DATAn`` are allowed and writes are
+refused.
 
 A write command needs ``staged[1:0]`` for the group table and ``staged[3:0]``
 for the other tables. A write command with a needed flag at 0 leaves every
-table unchanged, sets ``incomplete`` and is acknowledged. A command written
+table unchanged, sets ``incomplete`` and is acknowledged. It is not taken, so
+``TBL_CMD`` and ``done`` keep their values. A command written
 while ``busy`` is 1 is refused and leaves ``TBL_CMD`` unchanged. Otherwise the
 command sets ``busy``, clears ``done`` and enters the descriptor stream as a
 token behind the descriptors accepted before it. From the cycle the command is
@@ -367,8 +379,8 @@ A pruned copy is handled as if its entry had given no copy:
 
 A pruned copy is not the same as an empty list entry at every cycle. An issue
 group is judged at its member pick, after it has been issued, so an issue group
-whose copies will all be pruned needs room in the slice like any other (see
-below), where an issue group of empty entries does not. Under backpressure the
+whose copies will all be pruned needs a place in the slice like any other
+(see below), where an issue group of empty entries takes none. Under backpressure the
 two can therefore differ by a few cycles at ``crd_return`` and ``fab_ready``.
 
 Example: slice 2 with ``prune`` at 1 walks a group whose first entry is a port
@@ -382,8 +394,9 @@ Copies held behind a stopped copy port
 A slice issues an entry only while it has room for every issue group in its
 lanes. With its copy ports stopped, a slice holds at most six issue groups that
 have copies: one in its copy output registers and five behind it. Once five are
-waiting it issues nothing until a group leaves, and this holds for entries
-whose copies would all be pruned, because they are judged only after issue.
+waiting it issues nothing, not even an issue group of empty entries, a
+descriptor without entries or a token, until a group leaves, and this holds
+for entries whose copies would all be pruned, because they are judged only after issue.
 Such entries wait in the walker and the input queue like any other, so the
 slice's credits run out and ``fab_ready`` falls. For example, with both lanes
 of slice 2 stopped and ``prune`` at 1, ten descriptors that each give one copy
@@ -552,7 +565,9 @@ The core reset ``rst_n``:
 * clears the group tables (256 cycles after it ends, during which
   ``fab_ready`` stays 0), the remote-down vector, the ``updated`` flags, the
   counters, ``CTRL``, the staging flags and a table command in progress (which
-  sets ``lost``). The list, LAG-member and DF tables keep their contents;
+  sets ``lost``). The list, LAG-member and DF tables keep their contents. A
+  lost write may have been applied in some slices and lanes and not in others,
+  so software writes that row again;
 * leaves the register port running. A request that is not yet acknowledged
   when the core reset asserts, or that arrives during it, waits and is
   performed after the core reset ends. A write may therefore take effect twice,
@@ -566,7 +581,8 @@ The core reset ``rst_n``:
 The register-port reset ``reg_rst_n`` clears the register side: ``reg_ack``
 and ``reg_rdata`` are 0 from the fourth rising edge of ``reg_clk`` after
 ``reg_rst_n`` falls (a synchronizer and two retiming flops, as for the core),
-and ``reg_req`` is ignored until the reset ends.
+and ``reg_req`` is ignored until the reset ends. A ``reg_req`` still at 1 then
+is taken as a new request.
 A request abandoned by it may or may not have taken effect in the core (the
 outcome is free), and its answer is dropped. Traffic and the core are not
 affected.

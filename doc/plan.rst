@@ -85,11 +85,13 @@ The core reset is distributed as follows:
    same number of register stages to every slice. All eight slices therefore
    enter and leave reset in the same cycle, which is what lets a link-state
    update or a table token act on all slices in the same cycle.
-3. With ``test_mode`` at 1, a multiplexer after the retiming flops takes the
-   core reset straight from ``rst_n``, and one after the register-side
-   synchronizer takes the register-port reset from ``reg_rst_n``, so that a
-   tester controls both. In ``func`` the
-   multiplexers are held by case analysis on ``test_mode``.
+3. With ``test_mode`` at 1, a multiplexer ahead of each pair of retiming flops
+   puts ``rst_n`` (or ``reg_rst_n`` on the register side) in place of the
+   synchronizer's output, so that a tester controls both resets and the
+   retiming flops are still tested. A reset then acts two edges after its pin,
+   entering as in ``func`` and ending two edges sooner, and in capture cycles
+   the resets are what chains 0 and 1 hold in the retiming flops. In ``func``
+   the multiplexers are held by case analysis on ``test_mode``.
 
 The retiming flops add two ``clk`` cycles to the entry into and the exit from
 reset. The minimum reset length in Mosbach-MRE interface, section Resets,
@@ -329,8 +331,10 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A slice's flops are
 split by location into two chains of about equal length. The flops of the reset
 synchronizers and of the ``mre_sync`` synchronizers are left out of the chains.
 The two retiming flops of the core reset are ordinary flops and sit in chain 0.
-With ``test_mode`` at 1 the resets come from the pins, so the chains can be
-loaded and unloaded whatever the synchronizers hold.
+With ``test_mode`` at 1 the reset pins take the place of the synchronizers'
+outputs ahead of the retiming flops, so the chains can be loaded and unloaded
+whatever the synchronizers hold. In capture cycles the resets are what chains 0
+and 1 hold in those flops.
 
 Clock gates and clock trees
 ---------------------------
