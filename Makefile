@@ -74,7 +74,7 @@ early: ci-layout
 
 # What every change must pass; the sign-off runs and the layout go side by side
 ci: bench mutants ci-layout equiv-slice early ci-1100 e5-check e5-bad review-b-bad ci-spare ci-metal review-c-bad ci-power macro-duty-check macro-duty-bad \
-	ci-l3
+	discard-rate-check discard-rate-bad ci-l3 l3-discard-rate-check l3-discard-rate-bad
 	$(MAKE) ci-checks
 	$(MAKE) -f scripts/checks.mk check-floorplan-bad LEVEL=slice
 	$(MAKE) -f scripts/checks.mk check-clock-gating check-clock-gating-bad LEVEL=slice

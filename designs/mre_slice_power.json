@@ -56,7 +56,7 @@
       "+test=ready +seed=2",
       "+test=resets +seed=1",
       "+test=tables",
-      "+test=stop",
+      "+test=stop,discard_rate",
       "+test=readback",
       "+test=prune +seed=1",
       "+test=prune_switch +seed=2",

@@ -543,7 +543,13 @@ With ``discard`` at 1, a copy already offered on a lane (``cpy_valid`` at 1)
 stays offered until it transfers, and every copy behind it is dropped and
 counted, so the slice's queue drains whatever ``cpy_ready`` holds. Setting
 ``discard`` back to 0 resumes normal sending with the next copy that has not
-been dropped.
+been dropped. With ``discard`` at 1 the intake keeps the rates of section
+Throughput, whatever the slice's ``cpy_ready`` holds.
+
+This holds for revision D and the three-lane derivative. In revisions A to C
+an issue group that reaches the group FIFO while ``discard`` is 1 holds a place
+there for one cycle before it is dropped, so such a slice can fall short of the
+rates of section Throughput by up to one issue cycle in six.
 
 Resets
 ------
@@ -640,12 +646,16 @@ seen outside:
   transfer rules are those given above.
 * The register map, every field and reset value, and the outcome of every
   access are revision C's, ``CTRL`` bit 3 (``keep_ports``) included.
-* In ``func`` the block behaves as revision C cycle for cycle. For the same
-  inputs, every copy, counter, credit, acknowledge and reset outcome comes at
-  the same edge.
+* In ``func`` the block behaves as revision C cycle for cycle while every
+  ``discard`` is 0. For the same inputs, every copy, counter, credit,
+  acknowledge and reset outcome comes at the same edge. With ``discard`` at 1
+  a slice drops an issue group as it reaches the group FIFO, a cycle before
+  revision C would, so it keeps the rates of section Throughput (section Flow
+  control and discard). The same copies are sent and dropped.
 
 A testbench written for revision C therefore runs on revision D unchanged and
-must give the same results. The revision probe (section Other registers and
+must give the same results, except where it times a slice with ``discard`` at
+1. The revision probe (section Other registers and
 resets) reads 0xC on revision D as on revision C, and ``ID`` is the same, so
 software cannot tell the two apart and has no need to. The 18 scan chains keep
 their ports and clocks. They are stitched by location, so the order of the

@@ -253,6 +253,15 @@ in the lane pipeline, the group FIFO and the input queue is dropped and counted,
 so the slice drains whatever ``cpy_ready`` does and returns its credits. This
 keeps the rest of the block running when one egress queue manager stops.
 
+An issue group that reaches the group FIFO while ``discard`` is 1 is dropped
+there and takes no slot, and its copies are counted in the same cycle as those
+of the head group, which the FIFO drops at the same time. A slice can
+therefore count up to ``2*LANES`` dropped copies a cycle, and the issue stage
+never waits for room while ``discard`` is 1. Revisions A to C push such a group
+into a slot and drop it a cycle later. There it counts against the room for
+the groups in flight, so with four issue groups in the lanes the issue stage
+loses a cycle, and the intake can fall by up to a sixth.
+
 Table tokens and the control field
 ----------------------------------
 

@@ -79,7 +79,7 @@ macro-duty-l3-bad: l3-sources tests/cases/list_read_always.patch tests/cases/mem
 # The derivative's RTL and bench with LANES set back to 2, through every run of
 # the derivative's bench: the walker's fix must hold at two lanes as well
 L3_TWO_LANES_OUT = $(L3_OUT)/two_lanes
-L3_BENCH_RUNS := workload lag4,walker ready:1 ready:2 resets:1 tables stop readback prune:1 prune_switch:2 \
+L3_BENCH_RUNS := workload lag4,walker ready:1 ready:2 resets:1 tables stop,discard_rate readback prune:1 prune_switch:2 \
 	prune_slices:3 keep_ports:1
 
 .PHONY: l3-two-lanes-bench
@@ -129,3 +129,22 @@ l3-walker-bad: l3-sources
 		echo "the walker test passed revision D's walker at three lanes"; exit 1; fi
 	@grep -m 1 'BENCH FAIL' $(L3_WALKER_BAD)/sim.log
 	@echo "the walker test failed on revision D's walker at three lanes, as it should"
+
+# The discard rate test at three lanes, on the derivative's sources and on them with the group FIFO's
+# discard mend taken out
+L3_DISCARD_RATE_OUT = $(L3_OUT)/discard_rate
+L3_DISCARD_RATE_BAD = $(L3_OUT)/bad/discard_rate
+
+.PHONY: l3-discard-rate-check l3-discard-rate-bad
+l3-discard-rate-check: l3-sources
+	rm -rf $(L3_DISCARD_RATE_OUT)
+	$(call discard_rate_run,$(L3_OUT),$(L3_DISCARD_RATE_OUT),$(MACRO_DUTY_L3_SOURCES))
+	@$(call discard_rate_verdict,$(L3_DISCARD_RATE_OUT))
+
+l3-discard-rate-bad: l3-sources tests/cases/discard_takes_slot.patch
+	rm -rf $(L3_DISCARD_RATE_BAD) && mkdir -p $(L3_DISCARD_RATE_BAD)
+	cp -r $(L3_OUT)/rtl $(L3_OUT)/tb $(L3_OUT)/model $(L3_DISCARD_RATE_BAD)/
+	grep -q 'localparam int LANES = 3;' $(L3_DISCARD_RATE_BAD)/rtl/mre_pkg.sv
+	patch -p1 -d $(L3_DISCARD_RATE_BAD) --batch --forward --no-backup-if-mismatch < tests/cases/discard_takes_slot.patch
+	$(call discard_rate_run,$(L3_DISCARD_RATE_BAD),$(L3_DISCARD_RATE_BAD)/run,$(MACRO_DUTY_L3_SOURCES))
+	@$(call discard_rate_bad_verdict,$(L3_DISCARD_RATE_BAD)/run)

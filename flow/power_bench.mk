@@ -78,3 +78,75 @@ macro-duty-bad: power-sources tests/cases/list_read_always.patch tests/cases/mem
 	@grep -m 1 "macro duty: slice [0-7] group_high clock pin rose" $(MACRO_DUTY_BAD)_open/run/sim.log \
 		|| { echo "the macro duty check did not see the high group macro's clock run in closed cycles"; exit 1; }
 	@echo "the macro duty check failed on memory gates held open, as it should"
+
+# The discard rate test on revision D's sources, and on them with the group FIFO's discard mend taken
+# out, where a group that discard drops still takes a FIFO slot for a cycle
+DISCARD_RATE_OUT = $(POWER_OUT)/discard_rate
+DISCARD_RATE_BAD = $(POWER_OUT)/bad/discard_rate
+
+.PHONY: discard-rate-check discard-rate-bad
+
+# $(call discard_rate_run,SOURCES,FOLDER,FILES) runs the discard rate test alone on the copy in SOURCES,
+# where FILES lists the copy's sources relative to it
+define discard_rate_run
+	@mkdir -p $(2)
+	@{ echo "--timescale 1ns/1ps"; \
+	  for file in $(addprefix $(1)/,$(3)) models/fakeram_256x64.v models/fakeram_256x128.v; do \
+	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
+	    echo $$file; \
+	  done; \
+	  for file in $(MACRO_DUTY_CELLS); do \
+	    test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
+	    echo "-v $$file"; \
+	  done; \
+	  echo "+test=discard_rate"; echo "+seed=1"; } > $(2)/files.f
+	status=0; $(call sim,$(2)/files.f,mre_tb,1) > $(2)/sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(2)/sim.log
+endef
+
+# $(call discard_rate_verdict,FOLDER) passes when the test ran to its end with BENCH PASS and both
+# intake figures at 1,000
+define discard_rate_verdict
+	log=$(1)/sim.log; failed=0; \
+	grep -E '^(discard_rate: |FIGURE discard_|BENCH )' $$log || true; \
+	if ! grep -qx 'simulator exit 0' $$log; then grep -m 1 '^simulator exit' $$log || echo "FAIL the simulator did not finish"; failed=1; fi; \
+	if ! grep -qx 'BENCH PASS' $$log; then echo "FAIL the discard rate test did not end with BENCH PASS"; failed=1; fi; \
+	for figure in discard_intake_per_kcycle discard_stopped_intake_per_kcycle; do \
+	  grep -qx "FIGURE $$figure 1000" $$log || { echo "FAIL $$figure is not 1000"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS discard rate: one descriptor a cycle while slice 3 discards"; \
+	else echo "FAIL discard rate (log in $$log)"; fi; \
+	exit $$failed
+endef
+
+# $(call discard_rate_bad_verdict,FOLDER) passes only when the test ran to its end and failed on the
+# intake and on nothing else. A compile error, a crash or the watchdog is no such failure.
+define discard_rate_bad_verdict
+	log=$(1)/sim.log; \
+	grep -E '^(FIGURE discard_|BENCH )' $$log || true; \
+	if ! grep -qx 'simulator exit 0' $$log; then \
+		echo "the damaged run did not finish: $$(grep -m 1 '^simulator exit' $$log) (log in $$log)"; exit 1; fi; \
+	if grep -qx 'BENCH PASS' $$log; then \
+		echo "the discard rate test passed a group FIFO in which dropped groups take a slot"; exit 1; fi; \
+	if ! grep -qE '^BENCH FAIL [0-9]+ failures$$' $$log; then \
+		echo "the damaged run did not reach the end of the bench (log in $$log)"; exit 1; fi; \
+	figure=$$(sed -n 's/^FIGURE discard_intake_per_kcycle \([0-9][0-9]*\)$$/\1/p' $$log); \
+	if [ -z "$$figure" ] || [ "$$figure" -ge 1000 ]; then \
+		echo "the damaged run gave no intake figure below 1,000 (log in $$log)"; exit 1; fi; \
+	if ! grep -q '^BENCH FAIL discard intake: ' $$log; then \
+		echo "the damaged run did not fail on the discard intake (log in $$log)"; exit 1; fi; \
+	if grep '^BENCH FAIL ' $$log | grep -vE '^BENCH FAIL (discard intake: |[0-9]+ failures$$)'; then \
+		echo "the damaged run failed on more than the intake (log in $$log)"; exit 1; fi; \
+	echo "the discard rate test failed on the intake ($$figure in 1,000 cycles) with dropped groups taking a slot, as it should"
+endef
+
+discard-rate-check: power-sources
+	rm -rf $(DISCARD_RATE_OUT)
+	$(call discard_rate_run,$(POWER_OUT),$(DISCARD_RATE_OUT),$(MACRO_DUTY_SOURCES))
+	@$(call discard_rate_verdict,$(DISCARD_RATE_OUT))
+
+discard-rate-bad: power-sources tests/cases/discard_takes_slot.patch
+	rm -rf $(DISCARD_RATE_BAD) && mkdir -p $(DISCARD_RATE_BAD)
+	cp -r $(POWER_OUT)/rtl $(POWER_OUT)/tb $(POWER_OUT)/model $(DISCARD_RATE_BAD)/
+	patch -p1 -d $(DISCARD_RATE_BAD) --batch --forward --no-backup-if-mismatch < tests/cases/discard_takes_slot.patch
+	$(call discard_rate_run,$(DISCARD_RATE_BAD),$(DISCARD_RATE_BAD)/run,$(MACRO_DUTY_SOURCES))
+	@$(call discard_rate_bad_verdict,$(DISCARD_RATE_BAD)/run)

@@ -433,51 +433,11 @@ diff -ruN a/tb/mre_bench_pkg.sv b/tb/mre_bench_pkg.sv
            end
            foreach (lane_zero[handle]) begin
              if (!lane_one.exists(handle))
-@@ -3178,6 +3410,31 @@
-         watchdog();
-       join_none
-       start_up();
-+
-+      // A run may name several tests, separated by commas, which follow each other after a drain. The
-+      // sign-off takes at most 12 runs, so the three-lane walker test shares the lag4 run.
-+      begin
-+        string names[$];
-+        int    first = 0;
-+        for (int k = 0; k <= test_name.len(); k++) begin
-+          if (k == test_name.len() || test_name[k] == ",") begin
-+            names.push_back(test_name.substr(first, k - 1));
-+            first = k + 1;
-+          end
-+        end
-+        foreach (names[n]) begin
-+          test_name = names[n];
-+          run_one();
-+        end
-+      end
-+      if (failures == 0)
-+        $display("BENCH PASS");
-+      else
-+        $display("BENCH FAIL %0d failures", failures);
-+      $finish;
-+    endtask
-+
-+    task run_one();
-       case (test_name)
-         "workload": test_workload();
-         "lag4":     test_lag4();
-@@ -3192,14 +3449,10 @@
-         "prune_hold":   test_prune_hold();
+@@ -3433,6 +3665,7 @@
          "prune_review": test_prune_review();
          "keep_ports":   test_keep_ports();
+         "discard_rate": test_discard_rate();
 +        "walker":       test_walker();
          default:    fail($sformatf("unknown test %s", test_name));
        endcase
        wait_drained();
--      if (failures == 0)
--        $display("BENCH PASS");
--      else
--        $display("BENCH FAIL %0d failures", failures);
--      $finish;
-     endtask
- 
-   endclass

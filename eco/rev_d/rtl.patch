@@ -71,6 +71,60 @@ diff -ruN a/rtl/common/mre_sram_256x64.sv b/rtl/common/mre_sram_256x64.sv
      .ce_in   (enable)
    );
  
+diff -ruN a/rtl/slice/mre_group_fifo.sv b/rtl/slice/mre_group_fifo.sv
+--- a/rtl/slice/mre_group_fifo.sv
++++ b/rtl/slice/mre_group_fifo.sv
+@@ -3,8 +3,10 @@
+ // Each issue group that has a copy takes one FIFO slot with a place for every
+ // lane. The head group moves into the output registers once every lane of the
+ // group there has sent or had nothing, in the cycle of the last transfer, and
+-// goes straight in when the FIFO is empty. With discard set the head group is
+-// dropped instead, while copies already offered wait for their transfer.
++// goes straight in when the FIFO is empty. With discard set an arriving group
++// is dropped as it arrives and takes no slot, and a group already in the FIFO
++// is dropped from the head a group a cycle, while copies already offered wait
++// for their transfer.
+ module mre_group_fifo
+   import mre_pkg::*;
+ (
+@@ -28,7 +30,7 @@
+ 
+   // counts and status
+   output logic [1:0]                   sent,
+-  output logic [1:0]                   dropped,
++  output logic [2:0]                   dropped,
+   output logic                         empty
+ );
+ 
+@@ -61,7 +63,7 @@
+   assign arrive = group_valid && (copy_emit != '0);
+   assign advance = &(~out_valid | cpy_ready);
+   assign bypass = (count == 3'd0) && advance && !discard;
+-  assign push = arrive && !bypass;
++  assign push = arrive && !bypass && !discard;
+   assign pop = (count != 3'd0) && (advance || discard);
+   assign load_out = advance && !discard && ((count != 3'd0) || arrive);
+ 
+@@ -201,7 +203,8 @@
+ 
+   assign head_emit = slot_emit[head];
+ 
+-  // Transfers are counted a cycle late to keep the counter adder off the cpy_ready path
++  // Transfers are counted a cycle late to keep the counter adder off the cpy_ready path.
++  // Dropped copies are those of the head group and of the arriving group.
+   logic [1:0] sent_now;
+ 
+   always_comb begin
+@@ -209,7 +212,8 @@
+     dropped = '0;
+     for (int l = 0; l < LANES; l++) begin
+       sent_now = sent_now + 2'(out_valid[l] && cpy_ready[l]);
+-      dropped = dropped + 2'(discard && (count != 3'd0) && head_emit[l]);
++      dropped = dropped + 3'(discard && (count != 3'd0) && head_emit[l])
++                        + 3'(discard && group_valid && copy_emit[l]);
+     end
+   end
+ 
 diff -ruN a/rtl/slice/mre_slice.sv b/rtl/slice/mre_slice.sv
 --- a/rtl/slice/mre_slice.sv
 +++ b/rtl/slice/mre_slice.sv
@@ -82,6 +136,15 @@ diff -ruN a/rtl/slice/mre_slice.sv b/rtl/slice/mre_slice.sv
      .clearing     (clearing),
      .clear_row    (clear_row),
      .clear_done   (clear_done),
+@@ -101,7 +102,7 @@
+   logic         keep_ports;
+   logic         no_copy;
+   logic [1:0]   sent;
+-  logic [1:0]   dropped;
++  logic [2:0]   dropped;
+   logic         rdown_write;
+   logic [2:0]   rdown_word;
+   logic [31:0]  rdown_write_data;
 diff -ruN a/rtl/slice/mre_slice_clear.sv b/rtl/slice/mre_slice_clear.sv
 --- a/rtl/slice/mre_slice_clear.sv
 +++ b/rtl/slice/mre_slice_clear.sv
@@ -119,6 +182,15 @@ diff -ruN a/rtl/slice/mre_slice_clear.sv b/rtl/slice/mre_slice_clear.sv
 diff -ruN a/rtl/slice/mre_slice_regs.sv b/rtl/slice/mre_slice_regs.sv
 --- a/rtl/slice/mre_slice_regs.sv
 +++ b/rtl/slice/mre_slice_regs.sv
+@@ -29,7 +29,7 @@
+   input  logic         no_copy,
+   input  logic         taken,
+   input  logic [1:0]   sent,
+-  input  logic [1:0]   dropped,
++  input  logic [2:0]   dropped,
+ 
+   // remote-down vector
+   output logic         rdown_write,
 @@ -79,13 +79,22 @@
    assign rdown_write_data = req_wdata;
  
@@ -144,6 +216,15 @@ diff -ruN a/rtl/slice/mre_slice_regs.sv b/rtl/slice/mre_slice_regs.sv
        enable <= req_wdata[0];
        discard <= req_wdata[1];
        prune <= req_wdata[2];
+@@ -105,7 +114,7 @@
+       desc_count <= '0;
+     end else begin
+       copy_count <= copy_count + {30'd0, sent};
+-      discard_count <= discard_count + {30'd0, dropped};
++      discard_count <= discard_count + {29'd0, dropped};
+       desc_count <= desc_count + {31'd0, taken};
+     end
+   end
 diff -ruN a/rtl/slice/mre_walker.sv b/rtl/slice/mre_walker.sv
 --- a/rtl/slice/mre_walker.sv
 +++ b/rtl/slice/mre_walker.sv
