@@ -32,8 +32,8 @@ $(POWER_OUT)/stamps/sources: $(METAL_OUT)/stamps/sources FORCE
 	fi
 
 # Mean clock arrival at revision D's slice port registers by corner, in ps,
-# from its sign-off run (d02); the top's trunk is balanced on it
-POWER_SLICE_CLOCK_ARRIVAL := SS 274.0 TT 203.7 FF 164.4
+# from its sign-off run (d04); the top's trunk is balanced on it
+POWER_SLICE_CLOCK_ARRIVAL := SS 287.5 TT 212.3 FF 170.0
 
 # The four CTRL flops, whose gate puts them apart from the discard counter
 # that the released patterns also take

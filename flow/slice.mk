@@ -32,7 +32,7 @@ slice_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(SLICE_OUT)) DES
 	NETLIST=$(abspath $(SLICE_OUT)/1_synth.v) SDC_FILE=$(abspath $(SLICE_SDC)) \
 	FIXED_FLOPS=$(abspath $(SLICE_OUT)/1_synth.fixed_flops) THREADS=$(THREADS) PINS_DEF=$(SLICE_PINS_DEF) SPARES=$(SLICE_SPARES) \
 	MACRO_CLOCKS=$(SLICE_MACRO_CLOCKS) SPARE_CTRL_FLOPS="$(SLICE_SPARE_CTRL_FLOPS)" KEEP_PORT_BUFFERS=$(SLICE_KEEP_PORT_BUFFERS) \
-	SPARE_PICK_REACH=$(SLICE_SPARE_PICK_REACH)
+	SPARE_PICK_REACH=$(SLICE_SPARE_PICK_REACH) ECO_VT_MARGIN=$(SLICE_ECO_VT_MARGIN)
 
 .PHONY: synth-slice floorplan-slice place-slice picture-slice equiv-slice clean-slice
 
@@ -117,8 +117,18 @@ final-slice: $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/6_final.png views-slice
 $(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb $(SLICE_CTS_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
 	$(slice_env) $(call pnr,flow/slice/cts.tcl) 2>&1 | tee $(SLICE_OUT)/logs/4_cts.log
 
+# A setup margin in SLICE_ECO_VT_MARGIN (ps) adds a timing ECO on the routed database
+SLICE_ECO_VT_MARGIN ?=
+ifeq ($(SLICE_ECO_VT_MARGIN),)
 $(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
 	$(slice_env) $(call pnr,flow/slice/route.tcl) 2>&1 | tee $(SLICE_OUT)/logs/5_route.log
+else
+$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	$(slice_env) $(call pnr,flow/slice/route.tcl) 2>&1 | tee $(SLICE_OUT)/logs/5_route.log
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_route.odb flow/slice/timing_eco.tcl flow/slice/channels.tcl flow/slice/settings.tcl $(SLICE_SDC) $(SLICE_SDC_SOURCED)
+	$(slice_env) $(call pnr,flow/slice/timing_eco.tcl) 2>&1 | tee $(SLICE_OUT)/logs/5_eco.log
+endif
 
 # GDS from the routed DEF, with the kit's cell layouts
 SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -67,6 +67,12 @@ filler_placement $filler_cells
 global_connect
 check_legal
 
+# With a timing ECO the routed database goes on to that stage
+if {[info exists ::env(ECO_VT_MARGIN)] && $::env(ECO_VT_MARGIN) ne ""} {
+  write_db $results/5_route.odb
+  exit
+}
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
