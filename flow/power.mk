@@ -44,12 +44,16 @@ POWER_SPARE_CTRL_FLOPS := u_regs.enable?_* u_regs.discard?_* u_regs.prune?_* u_r
 # centre kept free, so that point takes a group of its own.
 POWER_GROUP_COUNTS := SPARE_GROUPS_SLICE=19 SPARE_GROUPS_TOP=19
 
+# The top's hold repair after the tree keeps 35 ps, as the derivative's does.
+# With 12, scan_in[0] reached the strip's first spare flop with -0.5 ps of
+# hold at FF in flat timing, the path on which the derivative's top lost hold
+# the same way; with 35 flat timing reads +19.4 ps worst hold.
 # Both levels by the released scripts with the spare stage, and the slice's
 # memory clock gates hung on the tree by a step of their own. Revision A's
 # routed layouts give the pins, passed on by name as for the spare base.
 POWER_VARS := MRE_PERIOD=1000 SLICE_OUT=$(POWER_SLICE_OUT) TOP_OUT=$(POWER_TOP_OUT) \
 	"SLICE_RTL=$(POWER_SLICE_RTL)" "TOP_RTL=$(POWER_TOP_RTL)" SLICE_SPARES=1 TOP_SPARES=1 \
-	SLICE_MACRO_CLOCKS=gated "TOP_SLICE_CLOCK_ARRIVAL=$(POWER_SLICE_CLOCK_ARRIVAL)" \
+	SLICE_MACRO_CLOCKS=gated "TOP_SLICE_CLOCK_ARRIVAL=$(POWER_SLICE_CLOCK_ARRIVAL)" TOP_HOLD_MARGIN=35 \
 	"SLICE_SPARE_CTRL_FLOPS=$(POWER_SPARE_CTRL_FLOPS)" \
 	TOP_SLICE_VIEWS=$(POWER_SLICE_OUT)/views TOP_SLICE_GDS=$(POWER_SLICE_OUT)/6_final.gds \
 	SPARE_PINS_SLICE=$(SPARE_PINS_SLICE) SPARE_PINS_TOP=$(SPARE_PINS_TOP) \
