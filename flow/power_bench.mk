@@ -150,3 +150,17 @@ discard-rate-bad: power-sources tests/cases/discard_takes_slot.patch
 	patch -p1 -d $(DISCARD_RATE_BAD) --batch --forward --no-backup-if-mismatch < tests/cases/discard_takes_slot.patch
 	$(call discard_rate_run,$(DISCARD_RATE_BAD),$(DISCARD_RATE_BAD)/run,$(MACRO_DUTY_SOURCES))
 	@$(call discard_rate_bad_verdict,$(DISCARD_RATE_BAD)/run)
+
+# The discard rate test on revision C's sources, whose group FIFO revisions A
+# and B share and which are not laid out again: it must fail on the intake,
+# which the README reports beside those revisions
+DISCARD_RATE_REV_C = $(POWER_OUT)/released/discard_rate
+DISCARD_RATE_REV_C_SOURCES = $(filter-out rtl/common/mre_memory_clock_gate.sv,$(MACRO_DUTY_SOURCES))
+
+.PHONY: discard-rate-rev-c
+discard-rate-rev-c: power-sources
+	rm -rf $(DISCARD_RATE_REV_C) && mkdir -p $(DISCARD_RATE_REV_C)
+	cp -r $(METAL_OUT)/rtl $(METAL_OUT)/tb $(METAL_OUT)/model $(DISCARD_RATE_REV_C)/
+	patch -p1 -d $(DISCARD_RATE_REV_C) --batch --forward --no-backup-if-mismatch < eco/rev_d/tb.patch
+	$(call discard_rate_run,$(DISCARD_RATE_REV_C),$(DISCARD_RATE_REV_C)/run,$(DISCARD_RATE_REV_C_SOURCES))
+	@$(call discard_rate_bad_verdict,$(DISCARD_RATE_REV_C)/run)
