@@ -91,7 +91,8 @@ register clocks, built to draw less power on the same traffic (Mosbach-MRE
 plan, section Power recovery and revision D). It takes the same slot as
 revision A, with revision A's outline, pins, pin order and reserved M7 bands at
 both levels, and runs at 1.0 GHz with the released port budgets. Software and
-testbenches see revision C (Mosbach-MRE interface, section Revision D).
+testbenches see revision C, except that a slice with ``discard`` at 1 keeps
+the intake rate (Mosbach-MRE interface, section Revision D).
 
 ================== ===============================================================
                    Revision D

@@ -917,7 +917,8 @@ Power recovery and revision D
 
 Revision D is revision C's function on new base layers, with the memory clocks
 and the clocks of the register banks gated. Its RTL is revision C's with
-``eco/rev_d/rtl.patch`` on top, which make applies to a copy in
+``eco/rev_d/rtl.patch`` on top, which also keeps a discarded issue group out of
+the group FIFO (section Discard) and which make applies to a copy in
 ``build/power/rtl``, and ``flow/power.mk`` lays it out with the released
 scripts, the spare stage and the memory clock step below. It drops into
 revision A's slot with revision A's outline, pins and pin order at both levels
@@ -1100,7 +1101,7 @@ Three-lane derivative
 
 The three-lane derivative is revision D at ``LANES`` = 3, for a line card
 whose egress pipes take three copies a cycle. Its RTL is revision D's with
-``eco/l3/rtl.patch`` on top and its bench revision C's with
+``eco/l3/rtl.patch`` on top and its bench revision D's with
 ``eco/l3/tb.patch`` on top, which make applies to a copy in
 ``build/l3``. ``flow/l3.mk`` lays it out with the released scripts, the
 spare stage, revision D's memory clock step and gated register clocks, and
@@ -1195,6 +1196,14 @@ placement, and the clock pin between 22 and 30 um, above the west channel and
 clear of the top's reserved M7 band over the slice's middle (35 to 72.5 um),
 since the top's clock trunk puts a buffer right above it. Every other pin is
 on the north edge as in revision D.
+
+The slice's input budgets count from the mean register arrival, which comes
+about 35 ps after the input queue's flops, and global routing's estimate read
+those paths about 20 ps better than the extracted wires. The derivative's
+slice therefore takes a timing ECO on the routed database: the cells of every
+setup path under 15 ps, timed on the extracted wires with the ports' driving
+cells, move to SLVT with the same footprint, so no wire changes
+(``SLICE_ECO_VT_MARGIN`` in ``flow/l3.mk``).
 
 Block
 ~~~~~

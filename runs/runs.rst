@@ -147,4 +147,31 @@ l03    02bca76   derivative top,       +44.9     0          +14.4     n/a       
                  whole sign-off
                  (SIGNOFF PASS,
                  --record), 256.91 mW
+f01    80c1c28   discard test, mended  n/a       n/a        n/a       n/a        n/a    n/a          ``f01_discard_fifo``
+                 and released FIFO,
+                 two and three lanes
+d04    5896744   revision D slice,     +17.6     0          +19.8     0          0      2,493        ``f01_discard_fifo``
+                 mended FIFO, whole
+                 sign-off (SIGNOFF
+                 PASS, --record),
+                 25.17 mW
+d05a   5896744   revision D top, flat  +47.1     0          -0.5      n/a        n/a    n/a          ``f01_discard_fifo``
+                 timing check (hold
+                 margin 12 ps)
+d05    8e57663   revision D top,       +62.7     0          +20.0     n/a        0      n/a          ``f01_discard_fifo``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 204.54 mW
+l04a   80c1c28   derivative slice,     -19.7     -61.9      +18.2     0          0      n/a          ``f01_discard_fifo``
+                 mended FIFO,
+                 sign-off slack check
+l04    5896744   derivative slice      +25.6     0          +18.1     0          0      2,795 slice  ``f01_discard_fifo``
+                 with the timing ECO,
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 31.58 mW
+l05    5896744   derivative top,       +46.4     0          +13.7     n/a        0      n/a          ``f01_discard_fifo``
+                 whole sign-off
+                 (SIGNOFF PASS,
+                 --record), 256.11 mW
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

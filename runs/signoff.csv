@@ -51,6 +51,8 @@ mre_slice_eco,setup_slack_ns,0.033005
 mre_slice_eco,synth_cells,11053
 mre_slice_eco,timed_endpoints,15330
 mre_slice_eco,wire_length_um,192878
+mre_slice_l3,bench_discard_intake_per_kcycle,1000
+mre_slice_l3,bench_discard_stopped_intake_per_kcycle,1000
 mre_slice_l3,bench_intake_per_kcycle,1000
 mre_slice_l3,bench_lag4_intake_per_kcycle,500
 mre_slice_l3,bench_lane_copies_16_per_kcycle,833
@@ -63,18 +65,18 @@ mre_slice_l3,bench_latency_cycles,12
 mre_slice_l3,bench_prune_intake_per_kcycle,1000
 mre_slice_l3,bench_prune_latency_cycles,12
 mre_slice_l3,bench_prune_stopped_intake_per_kcycle,1000
-mre_slice_l3,cell_area_um2,2917.97
+mre_slice_l3,cell_area_um2,2795.15
 mre_slice_l3,core_area_um2,28128.1
 mre_slice_l3,die_area_um2,28128.1
 mre_slice_l3,excepted_endpoints,0
 mre_slice_l3,exceptions,2
-mre_slice_l3,hold_slack_ns,0.018975
+mre_slice_l3,hold_slack_ns,0.018122
 mre_slice_l3,period_ns,1
-mre_slice_l3,power_mw,31.6686
-mre_slice_l3,setup_slack_ns,0.010741
-mre_slice_l3,synth_cells,12477
+mre_slice_l3,power_mw,31.5786
+mre_slice_l3,setup_slack_ns,0.025643
+mre_slice_l3,synth_cells,12425
 mre_slice_l3,timed_endpoints,16276
-mre_slice_l3,wire_length_um,252552
+mre_slice_l3,wire_length_um,256622
 mre_slice_metal,bench_intake_per_kcycle,1000
 mre_slice_metal,bench_lag4_intake_per_kcycle,500
 mre_slice_metal,bench_lane_copies_per_kcycle,1000
@@ -95,6 +97,8 @@ mre_slice_metal,setup_slack_ns,0.030431
 mre_slice_metal,synth_cells,11321
 mre_slice_metal,timed_endpoints,15368
 mre_slice_metal,wire_length_um,195973
+mre_slice_power,bench_discard_intake_per_kcycle,1000
+mre_slice_power,bench_discard_stopped_intake_per_kcycle,1000
 mre_slice_power,bench_intake_per_kcycle,1000
 mre_slice_power,bench_lag4_intake_per_kcycle,500
 mre_slice_power,bench_lane_copies_per_kcycle,1000
@@ -102,18 +106,18 @@ mre_slice_power,bench_latency_cycles,12
 mre_slice_power,bench_prune_intake_per_kcycle,1000
 mre_slice_power,bench_prune_latency_cycles,12
 mre_slice_power,bench_prune_stopped_intake_per_kcycle,1000
-mre_slice_power,cell_area_um2,2485.35
+mre_slice_power,cell_area_um2,2493.46
 mre_slice_power,core_area_um2,22290.4
 mre_slice_power,die_area_um2,22290.4
 mre_slice_power,excepted_endpoints,0
 mre_slice_power,exceptions,2
-mre_slice_power,hold_slack_ns,0.020248
+mre_slice_power,hold_slack_ns,0.019776
 mre_slice_power,period_ns,1
-mre_slice_power,power_mw,25.1297
-mre_slice_power,setup_slack_ns,0.015923
-mre_slice_power,synth_cells,10691
+mre_slice_power,power_mw,25.169
+mre_slice_power,setup_slack_ns,0.017606
+mre_slice_power,synth_cells,10622
 mre_slice_power,timed_endpoints,15400
-mre_slice_power,wire_length_um,197751
+mre_slice_power,wire_length_um,202186
 mre_slice_spare,bench_intake_per_kcycle,1000
 mre_slice_spare,bench_lag4_intake_per_kcycle,500
 mre_slice_spare,bench_lane_copies_per_kcycle,1000
@@ -188,6 +192,8 @@ mre_top_eco,setup_slack_ns,0.053771
 mre_top_eco,synth_cells,2458
 mre_top_eco,timed_endpoints,7698
 mre_top_eco,wire_length_um,284270
+mre_top_l3,bench_discard_intake_per_kcycle,1000
+mre_top_l3,bench_discard_stopped_intake_per_kcycle,1000
 mre_top_l3,bench_intake_per_kcycle,1000
 mre_top_l3,bench_lag4_intake_per_kcycle,500
 mre_top_l3,bench_lane_copies_16_per_kcycle,833
@@ -200,19 +206,19 @@ mre_top_l3,bench_latency_cycles,12
 mre_top_l3,bench_prune_intake_per_kcycle,1000
 mre_top_l3,bench_prune_latency_cycles,12
 mre_top_l3,bench_prune_stopped_intake_per_kcycle,1000
-mre_top_l3,cell_area_um2,1400.07
+mre_top_l3,cell_area_um2,1348.13
 mre_top_l3,core_area_um2,263259
 mre_top_l3,die_area_um2,263745
 mre_top_l3,excepted_endpoints,384
 mre_top_l3,exceptions,12
-mre_top_l3,hold_slack_ns,0.014439
+mre_top_l3,hold_slack_ns,0.013747
 mre_top_l3,max_delays_ns,1
 mre_top_l3,period_ns,1
-mre_top_l3,power_mw,256.914
-mre_top_l3,setup_slack_ns,0.044901
+mre_top_l3,power_mw,256.113
+mre_top_l3,setup_slack_ns,0.046446
 mre_top_l3,synth_cells,2310
 mre_top_l3,timed_endpoints,8618
-mre_top_l3,wire_length_um,328860
+mre_top_l3,wire_length_um,328548
 mre_top_metal,bench_intake_per_kcycle,1000
 mre_top_metal,bench_lag4_intake_per_kcycle,500
 mre_top_metal,bench_lane_copies_per_kcycle,1000
@@ -234,6 +240,8 @@ mre_top_metal,setup_slack_ns,0.023849
 mre_top_metal,synth_cells,2458
 mre_top_metal,timed_endpoints,7736
 mre_top_metal,wire_length_um,285204
+mre_top_power,bench_discard_intake_per_kcycle,1000
+mre_top_power,bench_discard_stopped_intake_per_kcycle,1000
 mre_top_power,bench_intake_per_kcycle,1000
 mre_top_power,bench_lag4_intake_per_kcycle,500
 mre_top_power,bench_lane_copies_per_kcycle,1000
@@ -241,19 +249,19 @@ mre_top_power,bench_latency_cycles,12
 mre_top_power,bench_prune_intake_per_kcycle,1000
 mre_top_power,bench_prune_latency_cycles,12
 mre_top_power,bench_prune_stopped_intake_per_kcycle,1000
-mre_top_power,cell_area_um2,1273.05
+mre_top_power,cell_area_um2,1271.58
 mre_top_power,core_area_um2,212363
 mre_top_power,die_area_um2,212804
 mre_top_power,excepted_endpoints,384
 mre_top_power,exceptions,12
-mre_top_power,hold_slack_ns,0.001796
+mre_top_power,hold_slack_ns,0.02
 mre_top_power,max_delays_ns,1
 mre_top_power,period_ns,1
-mre_top_power,power_mw,204.273
-mre_top_power,setup_slack_ns,0.05393
+mre_top_power,power_mw,204.536
+mre_top_power,setup_slack_ns,0.062654
 mre_top_power,synth_cells,2309
 mre_top_power,timed_endpoints,7750
-mre_top_power,wire_length_um,294182
+mre_top_power,wire_length_um,293473
 mre_top_spare,bench_intake_per_kcycle,1000
 mre_top_spare,bench_lag4_intake_per_kcycle,500
 mre_top_spare,bench_lane_copies_per_kcycle,1000
