@@ -1,5 +1,6 @@
 # Slew at every pin of the clock trees of one level, at one corner and mode
-#   env: PLATFORM_DIR LEVEL MODE CORNER=slow|typical|fast ODB [SPEF] [SLICE_LIB_DIR] [CLOCK_SLEW_SDC] [CONSTRAINTS_DIR]
+#   env: PLATFORM_DIR LEVEL MODE CORNER=slow|typical|fast ODB SPEF [SLICE_LIB_DIR] [CLOCK_SLEW_SDC] [CONSTRAINTS_DIR]
+# SPEF is the sign-off run's extraction of the layout at the corner.
 
 set failures {}
 proc fail {message} {
@@ -108,21 +109,17 @@ foreach sdc $sdc_files {
 rename set_max_transition ""
 rename sdc_set_max_transition set_max_transition
 
-# Parasitics of the routed layout
-if {$spef ne ""} {
-  if {![file exists $spef]} {
-    fail "parasitics $spef are missing"
-    finish
-  }
-  read_spef $spef
-  puts "parasitics: $spef"
-} elseif {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  puts "parasitics: extracted from the routed wires of $odb"
-} else {
-  fail "$odb has no routed wires, so its clock trees can't be read"
+# Parasitics of the routed layout, as the sign-off run extracted them
+if {$spef eq ""} {
+  fail "no parasitics were named for $odb"
   finish
 }
+if {![file exists $spef]} {
+  fail "parasitics $spef are missing"
+  finish
+}
+read_spef $spef
+puts "parasitics: $spef"
 set_propagated_clock [all_clocks]
 
 # Clock tree pins

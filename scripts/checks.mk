@@ -239,24 +239,35 @@ check-timing-bad:
 
 # Clock slew on the final layout, every mode and corner
 # The layout database is the flow's own, so the flow's layout tool reads it.
+# The wires' parasitics are those that the level's whole sign-off run extracted
+# for the corner (parasitics/SS.spef and so on beside its report). The flow's
+# own extraction gives the vias no resistance and read up to 9.9 ps less slew
+# there (revision A's top: 58.6 against 61.0 ps at clk_trunk_root/A at SS; the
+# 1.1 GHz grade's: 51.5 against 61.4 ps at clkbuf_1_0_0__1129_/A). A missing
+# file fails the run.
+SLICE_SIGNOFF_DIR ?= $(dir $(IR_SLICE_REPORT))
+TOP_SIGNOFF_DIR ?= $(dir $(IR_TOP_REPORT))
+LEVEL_PARASITICS = $(if $(filter top,$(LEVEL)),$(TOP_SIGNOFF_DIR),$(SLICE_SIGNOFF_DIR))parasitics
 clock_slew_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LEVEL) ODB=$(LEVEL_ODB) SLICE_LIB_DIR=$(dir $(SLICE_VIEW_LEF))
 
 define clock_slew_run
 	@status=0; for mode in func shift; do for corner in slow typical fast; do \
-		$(clock_slew_env) MODE=$$mode CORNER=$$corner $(2) $(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) \
+		spef=$(LEVEL_PARASITICS)/$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac).spef; \
+		$(clock_slew_env) MODE=$$mode CORNER=$$corner SPEF=$$spef $(2) $(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) \
 			> $(1)_$${mode}_$${corner}.log 2>&1 || status=1; \
 		grep -h '^FAIL\|^PASS\|tree pins\|^parasitics\|^Error' $(1)_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 endef
 
-# Without a SPEF the script extracts the routed layout itself.
 check-clock-slew:
 	@mkdir -p $(CHECKS_OUT)
-	$(call clock_slew_run,$(CHECKS_OUT)/clock_slew_$(LEVEL),SPEF=)
+	$(call clock_slew_run,$(CHECKS_OUT)/clock_slew_$(LEVEL),)
 
 # The first case sets a limit of 5 ps, which no built tree meets, so every run
 # must fail against it and not only against the mode's own limit. The second
-# drops the limit from a copy of the constraints, which must fail as well.
+# drops the limit from a copy of the constraints, which must fail as well. The
+# third names parasitics that are not there, which must fail and not fall back
+# on an extraction of the flow's own.
 check-clock-slew-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
 	$(call must_fail,$(MAKE) -s -f scripts/checks.mk bad-clock-slew-run LEVEL=$(LEVEL))
@@ -264,15 +275,20 @@ check-clock-slew-bad:
 		|| { echo "some run did not fail against the case limit"; exit 1; }
 	rm -rf $(CHECKS_OUT)/bad/clock_slew_constraints && mkdir -p $(CHECKS_OUT)/bad/clock_slew_constraints
 	for file in constraints/*.sdc; do sed -f $(CASES)/clock_slew_unset.sed $$file > $(CHECKS_OUT)/bad/clock_slew_constraints/$$(basename $$file); done
-	$(call must_fail,$(clock_slew_env) MODE=func CORNER=typical SPEF= CONSTRAINTS_DIR=$(CHECKS_OUT)/bad/clock_slew_constraints \
+	$(call must_fail,$(clock_slew_env) MODE=func CORNER=typical SPEF=$(LEVEL_PARASITICS)/TT.spef CONSTRAINTS_DIR=$(CHECKS_OUT)/bad/clock_slew_constraints \
 		$(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) > $(CHECKS_OUT)/bad/clock_slew_unset.log 2>&1)
 	grep '^FAIL' $(CHECKS_OUT)/bad/clock_slew_unset.log
 	@grep -q 'set no clock-path transition limit' $(CHECKS_OUT)/bad/clock_slew_unset.log \
 		|| { echo "the check did not fail for the missing limit"; exit 1; }
+	$(call must_fail,$(clock_slew_env) MODE=func CORNER=typical SPEF=$(CHECKS_OUT)/bad/no_such_run/TT.spef \
+		$(call pnr,$(CHECK_SCRIPTS)/check_clock_slew.tcl) > $(CHECKS_OUT)/bad/clock_slew_no_spef.log 2>&1)
+	grep '^FAIL' $(CHECKS_OUT)/bad/clock_slew_no_spef.log
+	@grep -q 'parasitics .* are missing' $(CHECKS_OUT)/bad/clock_slew_no_spef.log \
+		|| { echo "the check did not fail for the missing parasitics"; exit 1; }
 
 .PHONY: bad-clock-slew-run
 bad-clock-slew-run:
-	$(call clock_slew_run,$(CHECKS_OUT)/bad/clock_slew_$(LEVEL),SPEF= CLOCK_SLEW_SDC=$(CASES)/clock_slew_limit.sdc)
+	$(call clock_slew_run,$(CHECKS_OUT)/bad/clock_slew_$(LEVEL),CLOCK_SLEW_SDC=$(CASES)/clock_slew_limit.sdc)
 
 # IR drop of the two levels, from their whole sign-off reports
 IR_SLICE_REPORT ?= build/signoff/mre_slice/report.json
