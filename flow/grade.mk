@@ -5,8 +5,15 @@ GRADE_OUT := build/grade
 GRADE_PERIOD := 909
 GRADE_SLICE_OUT := $(GRADE_OUT)/slice
 GRADE_TOP_OUT := $(GRADE_OUT)/top
-# Revision A's routed layouts give the pins of both levels.
-GRADE_VARS := MRE_PERIOD=$(GRADE_PERIOD) SLICE_OUT=$(GRADE_SLICE_OUT) TOP_OUT=$(GRADE_TOP_OUT) \
+# Revision A's routed layouts give the pins of both levels. No wire of the
+# top's clock trees runs longer than 70 um, the trunk's repeat distance: the
+# tree builder had left one of 103 um from a clock gate's root buffer, which
+# read 61.4 ps of slew at SS on the sign-off's parasitics, against 54.5 ps.
+# After the timing ECO, the paths whose cells it took to SLVT keep 4 ps of hold
+# at FF by the guard's own timing: with the repeaters, the copy-ready input
+# cpy_ready[4] read -0.6 ps at sign-off, and on one layout that timing read
+# the four copy-ready inputs under 3 ps 1.7 to 2.5 ps better than sign-off.
+GRADE_VARS := MRE_PERIOD=$(GRADE_PERIOD) SLICE_OUT=$(GRADE_SLICE_OUT) TOP_OUT=$(GRADE_TOP_OUT) TOP_TREE_REPEAT=70 TOP_ECO_HOLD_GUARD=4 \
 	TOP_SLICE_VIEWS=$(GRADE_SLICE_OUT)/views TOP_SLICE_GDS=$(GRADE_SLICE_OUT)/6_final.gds \
 	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
 GRADE_CHECKS = $(GRADE_VARS) CHECKS_OUT=build/checks/grade \

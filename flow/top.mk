@@ -28,8 +28,15 @@ TOP_SLICE_CLOCK_ARRIVAL ?=
 # top needs more than its settings give (empty keeps them)
 TOP_HOLD_MARGIN ?=
 TOP_ROUTE_HOLD_MARGIN ?=
-# A buffer for the clk pin where the top's settings give none (empty keeps them)
-TOP_CLOCK_PIN_CELL ?=
+# A buffer for the clk pin where the top's settings give none (empty keeps
+# them). Revision A's top has one: on the port's wire alone its trunk root read
+# 61.0 ps of slew at SS on the sign-off's parasitics, over the limit of 60 ps.
+# The spare base and the tops built on it set it empty and keep their layouts.
+TOP_CLOCK_PIN_CELL ?= BUFx4_ASAP7_75t_L
+# Repeat distance in um for the clock trees' own wires (empty: none)
+TOP_TREE_REPEAT ?=
+# Hold guard after the timing ECO in ps at FF (empty: none)
+TOP_ECO_HOLD_GUARD ?=
 
 # The release's layouts were built with 8 threads at both levels; another
 # count lays out a different top.
@@ -40,7 +47,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) CLOCK_PIN_CELL=$(TOP_CLOCK_PIN_CELL)
+	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) CLOCK_PIN_CELL=$(TOP_CLOCK_PIN_CELL) TREE_REPEAT_DISTANCE=$(TOP_TREE_REPEAT) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD)
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -61,7 +68,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 # tree, and a new slice can leave the floorplan as it was, so they are hashed
 # here as well.
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN))$(if $(TOP_CLOCK_PIN_CELL), pin $(TOP_CLOCK_PIN_CELL)))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN))$(if $(TOP_CLOCK_PIN_CELL), pin $(TOP_CLOCK_PIN_CELL))$(if $(TOP_TREE_REPEAT), tree repeat $(TOP_TREE_REPEAT))$(if $(TOP_ECO_HOLD_GUARD), eco hold $(TOP_ECO_HOLD_GUARD)))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)
@@ -113,7 +120,11 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_ROUTE_SCRIPTS)
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb flow/top/timing_eco.tcl flow/top/settings.tcl flow/top/corners.tcl
 	$(top_env) $(call pnr,flow/top/timing_eco.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_eco.log
 
-$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_eco.odb flow/top/final.tcl flow/top/channel_rows.tcl
+# Hold guard at FF on the cells of the timing ECO, where a top sets one
+$(TOP_OUT)/5_guard.odb: $(TOP_OUT)/5_eco.odb flow/top/hold_guard.tcl flow/top/settings.tcl
+	$(top_env) SDC_FILE=$(abspath constraints/mre_top_func.sdc) $(call pnr,flow/top/hold_guard.tcl) 2>&1 | tee $(TOP_OUT)/logs/5_guard.log
+
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/5_guard.odb flow/top/final.tcl flow/top/channel_rows.tcl
 	$(top_env) $(call pnr,flow/top/final.tcl) 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
 # Clock balance and timing at each corner, one corner a session as sign-off times them

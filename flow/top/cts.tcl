@@ -480,6 +480,71 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers under the reserved bands: $moved moved, $left left there after legalization"
 
+# Long tree wires
+# Where the top sets a repeat distance, a tree net whose farthest load lies
+# further than that from its driver gets evenly spaced repeaters on the line
+# from the driver to its loads' centre, and the last of them drives the loads.
+# The repeaters keep clear of the reserved bands, as the tree's buffers do.
+if {$tree_repeat_distance ne ""} {
+  set reach [expr {round($tree_repeat_distance * $dbu)}]
+  set repeat_master [[ord::get_db] findMaster $tree_repeat_cell]
+  set repeated {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set x0 [iterm_x $driver]
+    set y0 [iterm_y $driver]
+    set farthest 0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set farthest [expr {max($farthest, abs([iterm_x $load] - $x0) + abs([iterm_y $load] - $y0))}]
+      incr sum_x [iterm_x $load]
+      incr sum_y [iterm_y $load]
+    }
+    if {$farthest <= $reach} {
+      continue
+    }
+    set x1 [expr {$sum_x / [llength $loads]}]
+    set y1 [expr {$sum_y / [llength $loads]}]
+    set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($reach))) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    set upstream $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($count + 1)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($count + 1)}]
+      set x [clear_of_bands $x [$repeat_master getWidth]]
+      set repeater [trunk_buffer "clkbuf_repeat_[$net getName]_$step" $x $y $tree_repeat_cell]
+      [$repeater findITerm A] connect $upstream
+      set upstream [odb::dbNet_create $block "[$repeater getName]_out"]
+      $upstream setSigType CLOCK
+      [$repeater findITerm Y] connect $upstream
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $upstream
+    }
+    lappend repeated [format "%s (%.1f um, %d)" [$net getName] [expr {$farthest / double($dbu)}] $count]
+  }
+  detailed_placement
+  puts "tree wires over $tree_repeat_distance um: [llength $repeated] repeated[expr {[llength $repeated] ? ": [join $repeated {, }]" : ""}]"
+}
+
 # Gated branches
 # With -clk_nets the tree behind each clock gate is built on its own and
 # ends about as late again as the tree in front of the gate. Each gate's

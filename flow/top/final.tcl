@@ -9,7 +9,7 @@ source $flow_dir/top/corners.tcl
 source $flow_dir/top/channel_rows.tcl
 set_thread_count $::env(THREADS)
 
-read_db $results/5_eco.odb
+read_db $results/5_guard.odb
 read_top_corners
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

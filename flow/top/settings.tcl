@@ -86,10 +86,21 @@ set port_register_ports {^(fab_|lnk_)}
 # grade's limit of 54.5 ps.
 set clock_pin_cell [expr {$::env(MRE_PERIOD) < 1000 ? "BUFx4_ASAP7_75t_L" : ""}]
 # A top may ask for it at 1.0 GHz. The three-lane top's root read 60.4 ps at SS
-# from the port's wire alone (the project's clock slew check).
+# from the port's wire alone (the project's clock slew check), and revision A's
+# root 61.0 ps on the sign-off's parasitics.
 if {[info exists ::env(CLOCK_PIN_CELL)] && $::env(CLOCK_PIN_CELL) ne ""} {
   set clock_pin_cell $::env(CLOCK_PIN_CELL)
 }
+# Repeat distance in um for the trees' own wires, where a top sets one (empty:
+# none). The tree builder's estimate of a wire lies under the sign-off's
+# extraction: in the 1.1 GHz grade's top a root buffer drove the next stage of
+# a clock gate's tree over 103 um, and its input read 61.4 ps at SS against the
+# grade's limit of 54.5 ps.
+set tree_repeat_distance ""
+if {[info exists ::env(TREE_REPEAT_DISTANCE)] && $::env(TREE_REPEAT_DISTANCE) ne ""} {
+  set tree_repeat_distance $::env(TREE_REPEAT_DISTANCE)
+}
+set tree_repeat_cell BUFx12f_ASAP7_75t_L
 # The reg_clk pin's buffer at 1.0 GHz, where reg_clk has clock gates
 set register_gated_pin_cell BUFx4_ASAP7_75t_L
 # Clock buffers keep this far outside the reserved bands, in um
@@ -132,6 +143,13 @@ set eco_vt_margin [expr {$::env(MRE_PERIOD) < 1000 || $spare_base ? 15 : ""}]
 # sp01), where the top's own timing on the slice views left 11 to 66 ps; their
 # cells go to SLVT under this margin, in ps.
 set eco_copy_ready_margin [expr {$spare_base ? 80 : ""}]
+# Hold guard after the timing ECO, in ps at FF, where a top sets one (empty:
+# none). The swap speeds the hold buffers of the copy-ready inputs too: at the
+# 1.1 GHz grade it left cpy_ready[4] -0.6 ps of hold at sign-off.
+set eco_hold_guard ""
+if {[info exists ::env(ECO_HOLD_GUARD)] && $::env(ECO_HOLD_GUARD) ne ""} {
+  set eco_hold_guard $::env(ECO_HOLD_GUARD)
+}
 
 # Routing
 # The horizontal layers keep a smaller reserve. With 25% the last edges over
