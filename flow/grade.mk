@@ -13,7 +13,11 @@ GRADE_TOP_OUT := $(GRADE_OUT)/top
 # at FF by the guard's own timing: with the repeaters, the copy-ready input
 # cpy_ready[4] read -0.6 ps at sign-off, and on one layout that timing read
 # the four copy-ready inputs under 3 ps 1.7 to 2.5 ps better than sign-off.
+# Setup repair keeps 30 ps, since the repeaters moved flat timing's reference
+# register for the output budgets to another pair than the launching slice's
+# (flow/top/settings.tcl).
 GRADE_VARS := MRE_PERIOD=$(GRADE_PERIOD) SLICE_OUT=$(GRADE_SLICE_OUT) TOP_OUT=$(GRADE_TOP_OUT) TOP_TREE_REPEAT=70 TOP_ECO_HOLD_GUARD=4 \
+	TOP_SETUP_MARGIN=30 \
 	TOP_SLICE_VIEWS=$(GRADE_SLICE_OUT)/views TOP_SLICE_GDS=$(GRADE_SLICE_OUT)/6_final.gds \
 	SLICE_PINS_DEF=$(abspath $(SLICE_OUT)/6_final.def) TOP_PINS_DEF=$(abspath $(TOP_OUT)/6_final.def)
 GRADE_CHECKS = $(GRADE_VARS) CHECKS_OUT=build/checks/grade \
@@ -32,6 +36,12 @@ gds-top-1100: views-slice-1100 top-layout
 
 pictures-1100:
 	$(MAKE) $(GRADE_VARS) final-slice pictures-top
+
+# The capture gate's tree with its repeaters, marked on the top's picture
+.PHONY: clock-picture-1100
+clock-picture-1100:
+	$(MAKE) $(GRADE_VARS) "TOP_CLOCK_MARKS=u_reg_core.u_capture_gate.u_icg clkbuf_0__1129_ clkbuf_1_0_0__1129_ clkbuf_2_0_0__1129_ clkbuf_repeat_clknet_*__1129__*" \
+		clock-picture-top
 
 signoff-slice-1100: gds-slice-1100
 	$(call signoff_run,mre_slice_1100,mre_slice_1100)

@@ -37,6 +37,8 @@ TOP_CLOCK_PIN_CELL ?= BUFx4_ASAP7_75t_L
 TOP_TREE_REPEAT ?=
 # Hold guard after the timing ECO in ps at FF (empty: none)
 TOP_ECO_HOLD_GUARD ?=
+# Setup repair margin in ps, where a top needs more than its settings give
+TOP_SETUP_MARGIN ?=
 
 # The release's layouts were built with 8 threads at both levels; another
 # count lays out a different top.
@@ -47,7 +49,7 @@ top_env = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(TOP_OUT)) DESIGN=
 	FIXED_FLOPS=$(abspath $(TOP_OUT)/1_synth.fixed_flops) THREADS=$(TOP_THREADS) PINS_DEF=$(TOP_PINS_DEF) SPARES=$(TOP_SPARES) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SLICE_CLOCK_ARRIVAL="$(TOP_SLICE_CLOCK_ARRIVAL)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) CLOCK_PIN_CELL=$(TOP_CLOCK_PIN_CELL) TREE_REPEAT_DISTANCE=$(TOP_TREE_REPEAT) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD)
+	ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) CLOCK_PIN_CELL=$(TOP_CLOCK_PIN_CELL) TREE_REPEAT_DISTANCE=$(TOP_TREE_REPEAT) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) SETUP_MARGIN=$(TOP_SETUP_MARGIN)
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -68,7 +70,7 @@ $(TOP_OUT)/stamps/floorplan: $(TOP_OUT)/1_synth.v FORCE
 # tree, and a new slice can leave the floorplan as it was, so they are hashed
 # here as well.
 $(TOP_OUT)/stamps/place: $(TOP_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN))$(if $(TOP_CLOCK_PIN_CELL), pin $(TOP_CLOCK_PIN_CELL))$(if $(TOP_TREE_REPEAT), tree repeat $(TOP_TREE_REPEAT))$(if $(TOP_ECO_HOLD_GUARD), eco hold $(TOP_ECO_HOLD_GUARD)))
+	$(call content_stamp,$(TOP_OUT)/2_floorplan.def $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SDC) $(TOP_SDC_SOURCED) $(TOP_PLACE_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(TOP_THREADS) $(MRE_PERIOD)$(if $(TOP_SPARES), spares)$(if $(TOP_SLICE_CLOCK_ARRIVAL), arrival $(TOP_SLICE_CLOCK_ARRIVAL))$(if $(TOP_HOLD_MARGIN), hold $(TOP_HOLD_MARGIN))$(if $(TOP_ROUTE_HOLD_MARGIN), route hold $(TOP_ROUTE_HOLD_MARGIN))$(if $(TOP_CLOCK_PIN_CELL), pin $(TOP_CLOCK_PIN_CELL))$(if $(TOP_TREE_REPEAT), tree repeat $(TOP_TREE_REPEAT))$(if $(TOP_ECO_HOLD_GUARD), eco hold $(TOP_ECO_HOLD_GUARD))$(if $(TOP_SETUP_MARGIN), setup $(TOP_SETUP_MARGIN)))
 
 # Synthesis, with the slice kept as a black box
 $(TOP_OUT)/1_synth.v: THREADS = $(TOP_THREADS)
@@ -149,6 +151,13 @@ $(TOP_OUT)/6_final_balance_%.rpt: $(TOP_OUT)/6_final.def $(TOP_LATENCY_SCRIPTS)
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def flow/top/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_OUT)/6_final.def -rd out=$@ \
 		-rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) 2>&1 | tee $(TOP_OUT)/logs/6_gds.log
+
+# Clock cells marked on the picture, cropped to the strip around them
+TOP_CLOCK_MARKS ?= clk_pin_buffer clk_trunk_root clk_port_tap clk_balance_port_*
+.PHONY: clock-picture-top
+clock-picture-top: $(TOP_OUT)/6_final_clock.png
+$(TOP_OUT)/6_final_clock.png: $(TOP_OUT)/6_final.png flow/top/mark_clock.py
+	python3 flow/top/mark_clock.py $(TOP_OUT)/6_final.def $< $@ $(foreach mark,$(TOP_CLOCK_MARKS),'$(mark)')
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \

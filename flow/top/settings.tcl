@@ -129,6 +129,14 @@ if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
 # routing took 8 ps from two copy-ready inputs that global routing had left at
 # zero; the 1.0 GHz grade aims at zero.
 set setup_margin [expr {$::env(MRE_PERIOD) < 1000 ? 15 : 0}]
+# A top may ask for more. With the repeaters of its trees, the grade's flat
+# timing read scan_out[17] from u_slice_7 at -10.5 ps in func at SS, where the
+# top's timing on the slice views read +6.4 ps: its reference register had
+# moved from u_slice_6, which shares the trunk down to pair 3 with the launch,
+# to u_slice_0, and the clock's shared part fell from 33.6 to 10.8 ps.
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
 # The timing ECO on the routed top moves the cells of the paths under this
 # slack to SLVT, in ps. At the 1.1 GHz grade flat timing read the copy of
 # scan_out[17] 7 ps worse than the top's own timing on the slice views (run g6);
