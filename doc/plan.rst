@@ -362,7 +362,12 @@ hang on a tap beside each pair buffer. The 108 port registers behind the north
 inputs and ``fab_ready`` have a tap of their own at their centroid, fed from the
 ``clk`` pin through a chain of delay stages that puts their mean arrival on the
 slices' mean, so that they are balanced among themselves and against the
-slices. Each slice builds its own
+slices. In revision A's top, the 1.1 GHz grade's and the derivative's, a
+``BUFx4`` beside the root buffers the ``clk`` pin and feeds the root and the
+port tap's chain, and the ``reg_clk`` pin has one of its own, so that no tree
+hangs on a port's wire: fed straight from the port, revision A's root read
+61.0 ps at SS (run ``c01``). The spare base and revision D keep their trunk as
+released, whose port wire reads under the limit. Each slice builds its own
 tree from its clock pin, and the SRAM clock pins hang on the same tree as the
 flops. ``reg_clk`` has a small tree of its own at the west end of the north
 strip.
@@ -387,7 +392,11 @@ about fifty register clock pins), so each SRAM gets its own ``BUFx12f`` beside
 the nearest register of its leaf. A ``BUFx4`` there gave 70.7 ps at the typical
 corner (run s04). The trees are built to meet the limit at the slow corner, and
 the project's clock slew check reads every pin of every tree at each corner and
-mode against the SDC's value.
+mode against the SDC's value, on the parasitics that the level's sign-off run
+extracted for that corner. The flow's own extraction gives the vias no
+resistance and reads clock slews lower: 58.6 against 61.0 ps at revision A's
+trunk root and 51.5 against 61.4 ps on a 103 um tree wire of the 1.1 GHz
+grade (run ``c01``), so the trees aim at 45 ps and the check does not use it.
 
 Floorplan
 ---------
@@ -759,13 +768,20 @@ delay moves little with the slew. A limit above that would spend more of a
 shorter period on the slew dependence of every launch. The SDCs compute the
 limit as ``0.06 * core_period``, so the 1.0 GHz grade keeps its 60 ps.
 
-The released trees read 56.3 ps (slice, at an SRAM clock buffer) and 58.6 ps
-(top, at the root's input) at SS, over 54.5 ps. The slice's tree at 909 ps met
-the limit without a change (53.7 ps, run ``r03``). At the top the ``clk``
-port's driver fed the root and the port tap over the strip, and the ``reg_clk``
-port's driver fed its tree's root, so the grade puts one ``BUFx4`` beside each
-of the two pins (``clock_pin_cell``); the top's trees then read 51.5 ps (run
-``g7``).
+By the flow's own extraction the trees of release 1.0 read 56.3 ps (slice, at
+an SRAM clock buffer) and 58.6 ps (top, at the root's input) at SS, over
+54.5 ps. At the top the ``clk`` port's driver fed the root and the port tap
+over the strip, and the ``reg_clk`` port's driver fed its tree's root, so the
+grade puts one ``BUFx4`` beside each of the two pins (``clock_pin_cell``).
+On the sign-off's parasitics that top still read 61.4 ps at SS, 58.4 at TT and
+57.5 at FF at ``clkbuf_1_0_0__1129_/A``: the tree builder had put the root
+buffer of ``u_reg_core.u_capture_gate``'s tree beside the gate and its next
+stage 103 um west, among the gate's registers. The grade therefore sets a
+repeat distance of 70 um, the trunk's, for the trees' own wires
+(``TOP_TREE_REPEAT``): each tree net whose farthest load lies further from its
+driver gets evenly spaced ``BUFx12f`` repeaters on the line to its loads'
+centre. Three nets got one each, and the top's trees then read 47.5 ps at SS
+(run ``c04``).
 
 Partition budgets at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -836,11 +852,31 @@ We took the levers in this order, each read from the paths:
    took the copy of ``scan_out[17]`` from ``u_slice_7``, which flat timing read
    7 ps worse than the top's own timing on the slice's views, from -6.8 to
    +11.5 ps.
+#. A hold guard after that ECO (``flow/top/hold_guard.tcl``,
+   ``TOP_ECO_HOLD_GUARD`` = 4 ps). The swap also speeds the hold buffers of
+   the copy-ready inputs, whose window is the narrowest of the grade, and with
+   the tree's repeaters ``cpy_ready[4]`` into ``u_slice_2`` read -0.6 ps of
+   hold at FF at sign-off. The guard times FF alone, with the wires read before
+   the constraints as sign-off reads them, and puts the ECO's cells on each
+   hold path under 4 ps back to LVT, one at a time from the path's start. Timed
+   with the constraints read before the wires, as the flow's other timing
+   sessions read them, the input budgets' reference register lay 22 ps later
+   and that path read +20.9 ps; the guard's own timing read the copy-ready
+   inputs 1.7 to 2.5 ps better than sign-off (run ``c04a``).
+#. Setup repair keeps 30 ps at the grade's top (``TOP_SETUP_MARGIN``). With
+   the repeaters and the guard alone, sign-off read +6.4 ps, but the
+   project's flat timing read ``scan_out[17]`` from ``u_slice_7`` at -10.5 ps
+   (run ``c04b``): its reference register for the output budgets had moved
+   from ``u_slice_6``, whose clock shares the trunk down to pair 3 with the
+   launching slice, to ``u_slice_0``, and the clocks' shared part fell from
+   33.6 to 10.8 ps. With 30 ps the timing ECO moved 24 cells to SLVT, the
+   guard put six back to LVT, and the grade's top signed off at +4.5 ps of
+   setup and +2.6 ps of hold, flat timing at +6.7 / +8.6 ps (run ``c04``).
 
-Useful skew inside the slice and a change of the trees' structure were not
-needed. The SLVT share stays under the ceiling of 32% by the project's own
-check: 8.0% of the slice's cells and 26.1% of the top's (runs ``g4`` and
-``g7``).
+Useful skew inside the slice was not needed, and the trees changed only by
+the repeaters above. The SLVT share stays under the ceiling of 32% by the
+project's own check: 8.0% of the slice's cells and 16.3% of the top's (runs
+``g4`` and ``c04``).
 
 Spare cells and revision C
 --------------------------

@@ -174,4 +174,30 @@ l05    5896744   derivative top,       +46.4     0          +13.7     n/a       
                  whole sign-off
                  (SIGNOFF PASS,
                  --record), 256.11 mW
+c01    817f852   clock slew check on   n/a       n/a        n/a       n/a        n/a    n/a          ``c01_clock_slew``
+                 the sign-off's
+                 parasitics, layouts
+                 of f63ffc0; revision
+                 A's and the grade's
+                 tops fail
+c02    9f82e04   revision A top, clock +49.2     0          +9.6      n/a        0      1,061 top    ``c01_clock_slew``
+                 pin buffers, whole
+                 sign-off (SIGNOFF
+                 PASS, --record and
+                 --release), 374.5 mW
+c03    9f82e04   revision B top, whole +49.1     0          +9.6      n/a        0      n/a          ``c01_clock_slew``
+                 sign-off (SIGNOFF
+                 PASS, --record and
+                 --release)
+c04a   (before   grade top, tree       +6.4      0          -0.6      n/a        n/a    n/a          ``c01_clock_slew``
+       e07df5e)  repeaters, sign-off
+                 slack check
+c04b   e07df5e   grade top with the    +6.4      0          +1.6      n/a        n/a    n/a          ``c01_clock_slew``
+                 hold guard; flat
+                 timing -10.5
+c04    9f82e04   grade top, setup      +4.5      0          +2.6      n/a        0      1,181 top    ``c01_clock_slew``
+                 margin 30 ps, whole
+                 sign-off (SIGNOFF
+                 PASS, --record and
+                 --release), 411.3 mW
 ====== ========= ===================== ========= ========== ========= ========== ====== ============ =====================

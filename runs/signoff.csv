@@ -141,36 +141,36 @@ mre_top,bench_intake_per_kcycle,1000
 mre_top,bench_lag4_intake_per_kcycle,500
 mre_top,bench_lane_copies_per_kcycle,1000
 mre_top,bench_latency_cycles,12
-mre_top,cell_area_um2,1180.78
+mre_top,cell_area_um2,1061.45
 mre_top,core_area_um2,212363
 mre_top,die_area_um2,212804
 mre_top,excepted_endpoints,380
 mre_top,exceptions,12
-mre_top,hold_slack_ns,0.008099
+mre_top,hold_slack_ns,0.009592
 mre_top,max_delays_ns,1
 mre_top,period_ns,1
-mre_top,power_mw,374.544
-mre_top,setup_slack_ns,0.053798
+mre_top,power_mw,374.503
+mre_top,setup_slack_ns,0.0492
 mre_top,synth_cells,2458
 mre_top,timed_endpoints,7698
-mre_top,wire_length_um,284270
+mre_top,wire_length_um,282163
 mre_top_1100,bench_intake_per_kcycle,1000
 mre_top_1100,bench_lag4_intake_per_kcycle,500
 mre_top_1100,bench_lane_copies_per_kcycle,1000
 mre_top_1100,bench_latency_cycles,12
-mre_top_1100,cell_area_um2,1189.54
+mre_top_1100,cell_area_um2,1181.17
 mre_top_1100,core_area_um2,212363
 mre_top_1100,die_area_um2,212804
 mre_top_1100,excepted_endpoints,380
 mre_top_1100,exceptions,12
-mre_top_1100,hold_slack_ns,0.000207
+mre_top_1100,hold_slack_ns,0.002564
 mre_top_1100,max_delays_ns,0.909
 mre_top_1100,period_ns,0.909
-mre_top_1100,power_mw,411.358
-mre_top_1100,setup_slack_ns,0.012196
+mre_top_1100,power_mw,411.304
+mre_top_1100,setup_slack_ns,0.004523
 mre_top_1100,synth_cells,2472
 mre_top_1100,timed_endpoints,7698
-mre_top_1100,wire_length_um,284804
+mre_top_1100,wire_length_um,284099
 mre_top_eco,bench_intake_per_kcycle,1000
 mre_top_eco,bench_lag4_intake_per_kcycle,500
 mre_top_eco,bench_lane_copies_per_kcycle,1000
@@ -178,20 +178,20 @@ mre_top_eco,bench_latency_cycles,12
 mre_top_eco,bench_prune_intake_per_kcycle,1000
 mre_top_eco,bench_prune_latency_cycles,12
 mre_top_eco,bench_prune_stopped_intake_per_kcycle,1000
-mre_top_eco,cell_area_um2,1180.78
+mre_top_eco,cell_area_um2,1061.45
 mre_top_eco,core_area_um2,212363
 mre_top_eco,die_area_um2,212804
 mre_top_eco,eco_cells,0
 mre_top_eco,excepted_endpoints,380
 mre_top_eco,exceptions,12
-mre_top_eco,hold_slack_ns,0.008099
+mre_top_eco,hold_slack_ns,0.009592
 mre_top_eco,max_delays_ns,1
 mre_top_eco,period_ns,1
-mre_top_eco,power_mw,374.57
-mre_top_eco,setup_slack_ns,0.053771
+mre_top_eco,power_mw,374.529
+mre_top_eco,setup_slack_ns,0.049155
 mre_top_eco,synth_cells,2458
 mre_top_eco,timed_endpoints,7698
-mre_top_eco,wire_length_um,284270
+mre_top_eco,wire_length_um,282163
 mre_top_l3,bench_discard_intake_per_kcycle,1000
 mre_top_l3,bench_discard_stopped_intake_per_kcycle,1000
 mre_top_l3,bench_intake_per_kcycle,1000
